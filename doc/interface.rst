@@ -11,18 +11,18 @@ Top-level ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  =====  ====================================================================
-Port               Dir    Description
-=================  =====  ====================================================================
-``clk_core``       in     Core clock, 1066.7 MHz (937.5 ps)
-``rst_core_n``     in     Core reset, active low, asserted asynchronously
-``clk_reg``        in     Register clock, 250 MHz, asynchronous to ``clk_core``
-``rst_reg_n``      in     Register reset, active low, asserted asynchronously
-``scan_en``        in     Scan shift enable
-``test_mode``      in     Test mode: bypasses the reset synchronizers
-``scan_in[35:0]``  in     Scan chain inputs
-``scan_out[35:0]`` out    Scan chain outputs
-=================  =====  ====================================================================
+==================  ===  =====================================================
+Port                Dir  Description
+==================  ===  =====================================================
+``clk_core``        in   Core clock, 1066.7 MHz (937.5 ps)
+``rst_core_n``      in   Core reset, active low, asserted asynchronously
+``clk_reg``         in   Register clock, 250 MHz, asynchronous to ``clk_core``
+``rst_reg_n``       in   Register reset, active low, asserted asynchronously
+``scan_en``         in   Scan shift enable
+``test_mode``       in   Test mode: bypasses the reset synchronizers
+``scan_in[35:0]``   in   Scan chain inputs
+``scan_out[35:0]``  out  Scan chain outputs
+==================  ===  =====================================================
 
 ``scan_en`` and ``test_mode`` are low in functional operation.
 
@@ -31,54 +31,54 @@ AXI4 memory master
 
 The master has all five channels, a 40-bit address, 256-bit data and 4-bit IDs. Bursts are INCR with full-width beats, so ``AxSIZE``, ``AxBURST``, ``AxLOCK``, ``AxCACHE``, ``AxPROT`` and ``AxQOS`` are not driven and the interconnect must tie them to 5, INCR and zero.
 
-===================  =====  ==================================================================
-Port                 Dir    Description
-===================  =====  ==================================================================
-``axi_arvalid``      out    Read address valid
-``axi_arready``      in     Read address ready
-``axi_arid[3:0]``    out    {header read, layer[2:0]}
-``axi_araddr[39:0]`` out    Byte address, 32-byte aligned
-``axi_arlen[7:0]``   out    Beats minus one, 0 to 31
-``axi_rvalid``       in     Read data valid
-``axi_rready``       out    High whenever the core is out of reset
-``axi_rid[3:0]``     in     Read ID
-``axi_rdata[255:0]`` in     Read data
-``axi_rresp[1:0]``   in     Read response; SLVERR and DECERR are errors
-``axi_rlast``        in     Last beat of a burst
-``axi_awvalid``      out    Write address valid
-``axi_awready``      in     Write address ready
-``axi_awid[3:0]``    out    Always 0
-``axi_awaddr[39:0]`` out    Byte address, 32-byte aligned
-``axi_awlen[7:0]``   out    Beats minus one, 0 to 3
-``axi_wvalid``       out    Write data valid
-``axi_wready``       in     Write data ready
-``axi_wdata[255:0]`` out    Write data
-``axi_wstrb[31:0]``  out    Byte strobes
-``axi_wlast``        out    Last beat of a burst
-``axi_bvalid``       in     Write response valid
-``axi_bready``       out    High whenever the core is out of reset
-``axi_bid[3:0]``     in     Write response ID (not used)
-``axi_bresp[1:0]``   in     Write response; SLVERR and DECERR are errors
-===================  =====  ==================================================================
+====================  ===  ============================================
+Port                  Dir  Description
+====================  ===  ============================================
+``axi_arvalid``       out  Read address valid
+``axi_arready``       in   Read address ready
+``axi_arid[3:0]``     out  {header read, layer[2:0]}
+``axi_araddr[39:0]``  out  Byte address, 32-byte aligned
+``axi_arlen[7:0]``    out  Beats minus one, 0 to 31
+``axi_rvalid``        in   Read data valid
+``axi_rready``        out  High whenever the core is out of reset
+``axi_rid[3:0]``      in   Read ID
+``axi_rdata[255:0]``  in   Read data
+``axi_rresp[1:0]``    in   Read response; SLVERR and DECERR are errors
+``axi_rlast``         in   Last beat of a burst
+``axi_awvalid``       out  Write address valid
+``axi_awready``       in   Write address ready
+``axi_awid[3:0]``     out  Always 0
+``axi_awaddr[39:0]``  out  Byte address, 32-byte aligned
+``axi_awlen[7:0]``    out  Beats minus one, 0 to 3
+``axi_wvalid``        out  Write data valid
+``axi_wready``        in   Write data ready
+``axi_wdata[255:0]``  out  Write data
+``axi_wstrb[31:0]``   out  Byte strobes
+``axi_wlast``         out  Last beat of a burst
+``axi_bvalid``        in   Write response valid
+``axi_bready``        out  High whenever the core is out of reset
+``axi_bid[3:0]``      in   Write response ID (not used)
+``axi_bresp[1:0]``    in   Write response; SLVERR and DECERR are errors
+====================  ===  ============================================
 
 The master follows the AXI4 rules: a valid, once raised, stays high with its payload unchanged until the handshake. No burst crosses a 4 KB boundary. Read data for one ID returns in order, and data for different IDs may interleave at any beat. The master accepts every read beat and every write response in the cycle it is presented, because every read is issued only once its header slot or its buffer space is reserved.
 
 Compositor links and writeback input
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===================  =====  ==================================================================
-Port                 Dir    Description
-===================  =====  ==================================================================
-``pix_valid[7:0]``   out    Layer L beat valid (bit L)
-``pix_ready[7:0]``   in     Layer L ready
-``pix_data[1023:0]`` out    Layer L beat in bits 128L+127:128L
-``pix_last[7:0]``    out    Last beat of a superblock
-``pix_eof[7:0]``     out    Last beat of a surface
-``wb_valid``         in     Writeback beat valid
-``wb_ready``         out    Writeback ready
-``wb_data[127:0]``   in     Writeback beat
-``wb_last``          in     Last beat of a superblock
-===================  =====  ==================================================================
+====================  ===  ==================================
+Port                  Dir  Description
+====================  ===  ==================================
+``pix_valid[7:0]``    out  Layer L beat valid (bit L)
+``pix_ready[7:0]``    in   Layer L ready
+``pix_data[1023:0]``  out  Layer L beat in bits 128L+127:128L
+``pix_last[7:0]``     out  Last beat of a superblock
+``pix_eof[7:0]``      out  Last beat of a surface
+``wb_valid``          in   Writeback beat valid
+``wb_ready``          out  Writeback ready
+``wb_data[127:0]``    in   Writeback beat
+``wb_last``           in   Last beat of a superblock
+====================  ===  ==================================
 
 Each link carries a superblock as 64 beats in subblock order. Beat 4s+r is row r of subblock s, pixel 0 (the west column) is in bits 31:0, and R is the low byte of each pixel (R 7:0, G 15:8, B 23:16, A 31:24). Superblocks follow in surface raster order. A beat moves in a cycle where valid and ready are both high. ``pix_valid`` never waits for ``pix_ready``, and the data, ``last`` and ``eof`` of a beat stay unchanged until it moves. ``pix_last`` is high on beat 63 of every superblock and ``pix_eof`` on beat 63 of the last superblock of a surface.
 
@@ -87,17 +87,17 @@ Each link carries a superblock as 64 beats in subblock order. Beat 4s+r is row r
 Register port
 ~~~~~~~~~~~~~
 
-===================  =====  ==================================================================
-Port                 Dir    Description
-===================  =====  ==================================================================
-``reg_req``          in     Request
-``reg_ack``          out    Acknowledge
-``reg_write``        in     1 for a write
-``reg_addr[11:2]``   in     Word address
-``reg_wdata[31:0]``  in     Write data
-``reg_rdata[31:0]``  out    Read data, valid while ``reg_ack`` is high after a read
-``reg_irq``          out    Interrupt, a level
-===================  =====  ==================================================================
+===================  ===  =======================================================
+Port                 Dir  Description
+===================  ===  =======================================================
+``reg_req``          in   Request
+``reg_ack``          out  Acknowledge
+``reg_write``        in   1 for a write
+``reg_addr[11:2]``   in   Word address
+``reg_wdata[31:0]``  in   Write data
+``reg_rdata[31:0]``  out  Read data, valid while ``reg_ack`` is high after a read
+``reg_irq``          out  Interrupt, a level
+===================  ===  =======================================================
 
 The port uses a four-phase handshake on ``clk_reg``. The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds all four until it sees ``reg_ack`` high. The port raises ``reg_ack`` once the access is done. The master then lowers ``reg_req``, and the port lowers ``reg_ack`` in the next cycle or later. A new request may be raised once ``reg_ack`` is low. An access takes at most 12 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack`` while the core is out of reset, because the request and the acknowledge each cross a two-stage synchronizer. The master must be reset with ``rst_reg_n``.
 
@@ -106,24 +106,24 @@ Top-level registers
 
 Addresses are byte offsets; ``reg_addr`` carries bits 11:2. Unlisted addresses read 0 and ignore writes. RO fields ignore writes, and W1C bits are cleared by writing 1.
 
-========  ================  ======  ================================================================
-Offset    Name              Access  Fields
-========  ================  ======  ================================================================
-0x000     ``ID``            RO      0x54464243 ("TFBC")
-0x004     ``IRQ_STATUS``    RO      7:0 layer L ``DONE``; 15:8 layer L error; 16 writeback ``DONE``; 17 writeback error
-0x008     ``IRQ_ENABLE``    RW      Same layout as ``IRQ_STATUS``; reset 0
-0x00C     ``LAYER_BUSY``    RO      7:0 layer L ``BUSY``
-0x040     ``WB_CTRL``       WO      0 ``START``
-0x044     ``WB_STATUS``     mixed   0 ``BUSY`` (RO); 1 ``DONE`` (W1C); 2 ``RESP_ERR`` (W1C); 3 ``FRAME_ERR`` (W1C)
-0x048     ``WB_HDR_LO``     RW      31:5 header table base, bits 31:5
-0x04C     ``WB_HDR_HI``     RW      7:0 header table base, bits 39:32
-0x050     ``WB_PAY_LO``     RW      31:5 payload base, bits 31:5
-0x054     ``WB_PAY_HI``     RW      7:0 payload base, bits 39:32
-0x058     ``WB_COUNT``      RW      19:0 superblocks in the surface
-0x05C     ``WB_DONE_COUNT`` RO      19:0 superblocks whose header write has its response
-0x060     ``WB_BEATS``      RO      24:0 payload beats written so far (the next payload pointer)
-0x100+    layer L           —       Layer L's register r at 0x100 + 0x40·L + 4·r (r = 0 to 15)
-========  ================  ======  ================================================================
+======  =================  ======  ===================================================================================
+Offset  Name               Access  Fields
+======  =================  ======  ===================================================================================
+0x000   ``ID``             RO      0x54464243 ("TFBC")
+0x004   ``IRQ_STATUS``     RO      7:0 layer L ``DONE``; 15:8 layer L error; 16 writeback ``DONE``; 17 writeback error
+0x008   ``IRQ_ENABLE``     RW      Same layout as ``IRQ_STATUS``; reset 0
+0x00C   ``LAYER_BUSY``     RO      7:0 layer L ``BUSY``
+0x040   ``WB_CTRL``        WO      0 ``START``
+0x044   ``WB_STATUS``      mixed   0 ``BUSY`` (RO); 1 ``DONE`` (W1C); 2 ``RESP_ERR`` (W1C); 3 ``FRAME_ERR`` (W1C)
+0x048   ``WB_HDR_LO``      RW      31:5 header table base, bits 31:5
+0x04C   ``WB_HDR_HI``      RW      7:0 header table base, bits 39:32
+0x050   ``WB_PAY_LO``      RW      31:5 payload base, bits 31:5
+0x054   ``WB_PAY_HI``      RW      7:0 payload base, bits 39:32
+0x058   ``WB_COUNT``       RW      19:0 superblocks in the surface
+0x05C   ``WB_DONE_COUNT``  RO      19:0 superblocks whose header write has its response
+0x060   ``WB_BEATS``       RO      24:0 payload beats written so far (the next payload pointer)
+0x100+  layer L            —       Layer L's register r at 0x100 + 0x40·L + 4·r (r = 0 to 15)
+======  =================  ======  ===================================================================================
 
 The layer error bit in ``IRQ_STATUS`` is the OR of that layer's ``FMT_ERR``, ``HDR_ERR`` and ``PAY_ERR``. The writeback error bit is the OR of ``RESP_ERR`` and ``FRAME_ERR``. ``reg_irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is high in both; it reaches the port through a synchronizer, so it follows the status by up to three ``clk_reg`` cycles. An interrupt is cleared by clearing the status bit that raised it.
 
@@ -132,18 +132,18 @@ Layer registers
 
 Each partition holds its own layer's registers and serves them on its ``cfg_`` bus, with r as ``cfg_addr``.
 
-===  ==============  ======  ===================================================================
-r    Name            Access  Fields
-===  ==============  ======  ===================================================================
-0    ``CTRL``        WO      0 ``START``
-1    ``STATUS``      mixed   0 ``BUSY`` (RO); 1 ``DONE`` (W1C); 2 ``FMT_ERR`` (W1C); 3 ``HDR_ERR`` (W1C); 4 ``PAY_ERR`` (W1C)
-2    ``HDR_LO``      RW      31:5 header table base, bits 31:5
-3    ``HDR_HI``      RW      7:0 header table base, bits 39:32
-4    ``PAY_LO``      RW      31:5 payload base, bits 31:5
-5    ``PAY_HI``      RW      7:0 payload base, bits 39:32
-6    ``COUNT``       RW      19:0 superblocks in the surface
-7    ``SENT``        RO      19:0 superblocks sent on ``pix_`` since the last ``START``
-===  ==============  ======  ===================================================================
+=  ==========  ======  ================================================================================================
+r  Name        Access  Fields
+=  ==========  ======  ================================================================================================
+0  ``CTRL``    WO      0 ``START``
+1  ``STATUS``  mixed   0 ``BUSY`` (RO); 1 ``DONE`` (W1C); 2 ``FMT_ERR`` (W1C); 3 ``HDR_ERR`` (W1C); 4 ``PAY_ERR`` (W1C)
+2  ``HDR_LO``  RW      31:5 header table base, bits 31:5
+3  ``HDR_HI``  RW      7:0 header table base, bits 39:32
+4  ``PAY_LO``  RW      31:5 payload base, bits 31:5
+5  ``PAY_HI``  RW      7:0 payload base, bits 39:32
+6  ``COUNT``   RW      19:0 superblocks in the surface
+7  ``SENT``    RO      19:0 superblocks sent on ``pix_`` since the last ``START``
+=  ==========  ======  ================================================================================================
 
 Bases are 32-byte aligned, so bits 4:0 of the low words read 0. All registers reset to 0.
 
@@ -162,28 +162,29 @@ Software writes the writeback bases and count and writes 1 to ``WB_CTRL.START``.
 Outcomes where requests meet
 ----------------------------
 
-===============================================================  ===================================================================
-Case                                                             Outcome
-===============================================================  ===================================================================
-Write to a base or count register of a busy layer or encoder     Ignored; the running surface uses the values it started with
-``START`` while busy                                             Ignored
-``START`` and a W1C write to ``DONE`` of the same unit           Cannot meet: the register port serves one access at a time
-Several layers request a read in one cycle                       Round-robin grant, starting after the layer granted last; each layer's reads leave in its own order
-Header and payload returns of one layer                          May interleave at any beat; each stream is in order
-A read beat and a buffer read on one bank                        The write goes first; the buffer read waits a cycle (inside the partition, not visible at the ports beyond the rate)
-Status bit set by the hardware and cleared by W1C in one cycle   The set wins
-``pix_ready`` low for any time                                   The layer holds its beat; nothing is lost or repeated
-``axi_arready`` or ``axi_awready`` or ``axi_wready`` low          The channel holds its request; rates fall, order is kept
-Register request while the core is in reset                      Waits; it is executed once the core leaves reset, then acknowledged
-Register request cut short by ``rst_reg_n``                      Executed exactly as issued, or not at all
-===============================================================  ===================================================================
+==============================================================  =================================================================================================================================
+Case                                                            Outcome
+==============================================================  =================================================================================================================================
+Write to a base or count register of a busy layer or encoder    Ignored; the running surface uses the values it started with
+``START`` while busy                                            Ignored
+``START`` and a W1C write to ``DONE`` of the same unit          Cannot meet: the register port serves one access at a time
+Several layers request a read in one cycle                      Round-robin grant, starting after the layer granted last; each layer's reads leave in its own order
+Header and payload returns of one layer                         May interleave at any beat; each stream is in order
+A read beat and a buffer read on one bank                       The write goes first; the buffer read waits a cycle (inside the partition, not visible at the ports beyond the rate)
+Status bit set by the hardware and cleared by W1C in one cycle  The set wins
+``pix_ready`` low for any time                                  The layer holds its beat; nothing is lost or repeated
+Any of ``axi_arready``, ``axi_awready``, ``axi_wready`` low     The channel holds its request; rates fall, order is kept
+Register request while the core is in reset                     Waits; it is executed once the core leaves reset, then acknowledged
+Register request cut short by ``rst_reg_n``                     Executed exactly as issued, or not at all
+``START``                                                       in the cycle a unit finishes                          ``DONE`` stays set and the ``START`` is ignored, as the unit was still busy
+==============================================================  =================================================================================================================================
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Both clocks must run while either reset is low. Each reset must stay low for at least 32 ns (eight ``clk_reg`` cycles). That covers the longest thing a reset must clear: the register handshake, where a request or acknowledge in flight must cross and settle before the other side may start again.
 
-``rst_core_n`` alone returns every core register, every layer and the encoder to reset, with all status and configuration cleared, and ends all AXI traffic. The AXI interconnect and the compositor's ends of the ``pix_`` and ``wb_`` links must be reset with it, so that the links restart on a superblock boundary. While the core is in reset, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready``, ``axi_bready``, ``pix_valid`` and ``wb_ready`` are low. A register request that is waiting or in flight is held and is executed once the core leaves reset. Read data that is already being returned is held in registers without reset, so a core reset during the acknowledge never changes it.
+``rst_core_n`` alone returns every core register, every layer and the encoder to reset, with all status and configuration cleared, and ends all AXI traffic. The AXI interconnect and the compositor's ends of the ``pix_`` and ``wb_`` links must be reset with it, so that the links restart on a superblock boundary. The core logic enters reset at most four ``clk_core`` cycles after ``rst_core_n`` falls, because the reset is synchronous behind its synchronizer and a short distribution pipeline. From then until the core leaves reset, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready``, ``axi_bready``, ``pix_valid`` and ``wb_ready`` are low. A register request that is waiting or in flight is held and is executed once the core leaves reset. Read data that is already being returned is held in registers without reset, so a core reset during the acknowledge never changes it.
 
 ``rst_reg_n`` alone resets the register port, with ``reg_ack`` and ``reg_irq`` low, and leaves the core running. A request that had reached the core is executed as issued, since its fields are held in registers without reset, and the core finishes that handshake on its own. The next request after the reset completes normally.
 
@@ -194,40 +195,40 @@ Layer decoder partition ``fbc_dec``
 
 The partition runs on ``clk_core``. Its reset ``rst_n`` is synchronous and active low. Every output comes straight from a flip-flop and every input goes straight into one, except ``pix_ready`` and ``rq_ready``, which also drive the load enable of their channel's output register and its one-entry skid register.
 
-=====================  =====  ==================================================================
-Port                   Dir    Description
-=====================  =====  ==================================================================
-``clk_core``           in     Core clock
-``rst_n``              in     Synchronous reset, active low
-``rq_valid``           out    Read request valid
-``rq_ready``           in     Read request taken
-``rq_addr[39:0]``      out    Byte address, 32-byte aligned
-``rq_len[4:0]``        out    Beats minus one
-``rq_hdr``             out    1 for a header read
-``rt_valid``           in     Return beat valid (there is no ready)
-``rt_data[255:0]``     in     Return data
-``rt_hdr``             in     Beat of a header read
-``rt_last``            in     Last beat of a read
-``rt_err``             in     Error response on this beat
-``pix_valid``          out    Pixel beat valid
-``pix_ready``          in     Pixel beat taken
-``pix_data[127:0]``    out    Pixel beat
-``pix_last``           out    Last beat of a superblock
-``pix_eof``            out    Last beat of a surface
-``cfg_valid``          in     Register access, one cycle
-``cfg_write``          in     1 for a write
-``cfg_addr[3:0]``      in     Register number r
-``cfg_wdata[31:0]``    in     Write data
-``cfg_rdata[31:0]``    out    Read data, 0 after a write
-``cfg_rvalid``         out    Access done, one cycle
-``st_busy``            out    ``STATUS.BUSY``
-``st_done``            out    ``STATUS.DONE``
-``st_err``             out    OR of the three error bits
-``scan_en``            in     Scan shift enable
-``test_mode``          in     Test mode
-``scan_in[3:0]``       in     Scan chain inputs
-``scan_out[3:0]``      out    Scan chain outputs
-=====================  =====  ==================================================================
+===================  ===  =====================================
+Port                 Dir  Description
+===================  ===  =====================================
+``clk_core``         in   Core clock
+``rst_n``            in   Synchronous reset, active low
+``rq_valid``         out  Read request valid
+``rq_ready``         in   Read request taken
+``rq_addr[39:0]``    out  Byte address, 32-byte aligned
+``rq_len[4:0]``      out  Beats minus one
+``rq_hdr``           out  1 for a header read
+``rt_valid``         in   Return beat valid (there is no ready)
+``rt_data[255:0]``   in   Return data
+``rt_hdr``           in   Beat of a header read
+``rt_last``          in   Last beat of a read
+``rt_err``           in   Error response on this beat
+``pix_valid``        out  Pixel beat valid
+``pix_ready``        in   Pixel beat taken
+``pix_data[127:0]``  out  Pixel beat
+``pix_last``         out  Last beat of a superblock
+``pix_eof``          out  Last beat of a surface
+``cfg_valid``        in   Register access, one cycle
+``cfg_write``        in   1 for a write
+``cfg_addr[3:0]``    in   Register number r
+``cfg_wdata[31:0]``  in   Write data
+``cfg_rdata[31:0]``  out  Read data, 0 after a write
+``cfg_rvalid``       out  Access done, one cycle
+``st_busy``          out  ``STATUS.BUSY``
+``st_done``          out  ``STATUS.DONE``
+``st_err``           out  OR of the three error bits
+``scan_en``          in   Scan shift enable
+``test_mode``        in   Test mode
+``scan_in[3:0]``     in   Scan chain inputs
+``scan_out[3:0]``    out  Scan chain outputs
+===================  ===  =====================================
 
 A request moves when ``rq_valid`` and ``rq_ready`` are both high, and the partition may present the next one in the following cycle. A request never crosses a 4 KB boundary. The beats of a request return on ``rt_`` in order, with ``rt_last`` on the last one, and the partition accepts one beat in every cycle. Header returns follow the order of header requests, payload returns the order of payload requests, and the two may interleave.
 

@@ -12,12 +12,12 @@ A surface is a raster of superblocks of 16x16 RGBA8 pixels. Each superblock is s
 
 Each superblock has a 16-byte header at ``header_base + 16 * index`` and a payload at ``payload_base + 32 * pointer``.
 
-============================  =============================================
-Header bits                   Field
-============================  =============================================
-31:0                          Payload pointer, in 32-byte units
-32+6s+5 : 32+6s               Length code of subblock s, in 16-bit units
-============================  =============================================
+===============  ==========================================
+Header bits      Field
+===============  ==========================================
+31:0             Payload pointer, in 32-byte units
+32+6s+5 : 32+6s  Length code of subblock s, in 16-bit units
+===============  ==========================================
 
 For each subblock and component the encoder takes the minimum and stores the residuals (value minus minimum) as bit planes. A compressed subblock is a bit stream, least significant bit first. It starts with a 16-bit prefix of four 4-bit plane counts n (R in bits 3:0, then G, B and A), each 0 to 8. Then, for R, G, B and A in turn, come the 8-bit minimum and n planes of 16 bits. Bit i of plane p is bit p of pixel i's residual. The size is 3 + sum(n) units of 16 bits.
 
@@ -57,16 +57,16 @@ The pixel rebuild transposes each field's planes into 16 residuals, adds the min
 Top level
 ~~~~~~~~~
 
-========================  =============================================================================
-Unit                      Function
-========================  =============================================================================
-AXI master                Register slices on AR, R, AW, W and B at the north edge. ARID is {header, layer[2:0]}, AWID is 0
-Read arbiter              Round robin over the eight ``rq_`` ports
-Return distribution       RID decode and a pipelined 256-bit broadcast to the eight partitions, one valid each
-Writeback encoder         Minimum and plane count per component, bit-plane packer into 256-bit beats, header build, AXI writes
-Link slices               One register slice for each compositor link and for the writeback input, at the east edge
-Register port             Four-phase front end in ``clk_reg``, register block in ``clk_core``, ``reg_irq``
-========================  =============================================================================
+===================  ====================================================================================================
+Unit                 Function
+===================  ====================================================================================================
+AXI master           Register slices on AR, R, AW, W and B at the north edge. ARID is {header, layer[2:0]}, AWID is 0
+Read arbiter         Round robin over the eight ``rq_`` ports
+Return distribution  RID decode and a pipelined 256-bit broadcast to the eight partitions, one valid each
+Writeback encoder    Minimum and plane count per component, bit-plane packer into 256-bit beats, header build, AXI writes
+Link slices          One register slice for each compositor link and for the writeback input, at the east edge
+Register port        Four-phase front end in ``clk_reg``, register block in ``clk_core``, ``reg_irq``
+===================  ====================================================================================================
 
 The writeback encoder collects a subblock's four rows while it tracks each component's minimum and maximum. The plane count is the bit length of the range. The packer then appends one component field per cycle to a 256-bit beat, and the payload leaves in bursts of up to four beats. Payloads are packed with no gaps, and each header is written after its payload.
 
@@ -104,9 +104,9 @@ Latency
 
 Decode latency, from a superblock's first payload beat at the partition's ``rt_`` ports to its first pixel beat on ``pix_``, is at most 12 cycles without contention. The pipeline takes 11.
 
-=====  ==============================================================
+=====  ===========================================
 Cycle  Stage
-=====  ==============================================================
+=====  ===========================================
 1      Input register
 2      Buffer write, with a bypass into the window
 3      Window load and prefix
@@ -115,18 +115,18 @@ Cycle  Stage
 9      Minimum add
 10     Pixel row assembly
 11     ``pix_valid`` from the output register
-=====  ==============================================================
+=====  ===========================================
 
 Clocks
 ------
 
-=============  =========  ============================================================
-Clock          Period     Notes
-=============  =========  ============================================================
-``clk_core``   937.5 ps   The LPDDR5X-8533 controller's CK
-``clk_reg``    4.0 ns     Asynchronous to ``clk_core``
-Both, shift    10 ns      Scan shift at 100 MHz
-=============  =========  ============================================================
+============  ========  ================================
+Clock         Period    Notes
+============  ========  ================================
+``clk_core``  937.5 ps  The LPDDR5X-8533 controller's CK
+``clk_reg``   4.0 ns    Asynchronous to ``clk_core``
+Both, shift   10 ns     Scan shift at 100 MHz
+============  ========  ================================
 
 The targets are at the slow corner (SS, 0.63 V, 100 C), with hold also at the fast corner. Setup uncertainty is 28 ps and hold uncertainty 8 ps, so the setup window is 937.5 − 28 = 909.5 ps before the 5% on-chip variation derate. The SRAMs have a typical view only, so they take a 10% derate. An SRAM read takes 218 ps from the clock, 240 ps derated, and the partition registers the read data before it goes anywhere.
 
