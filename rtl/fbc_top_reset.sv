@@ -1,0 +1,72 @@
+// Reset synchronizers and the core reset tree.
+// The synchronized core reset passes three register stages (trunk, column, leaf)
+// so that the eight partitions and the top's own core units leave reset in one
+// cycle, each from a flop placed near it. Partition L sits in column L mod 2.
+module fbc_top_reset (
+  input  logic       clk_core,
+  input  logic       rst_core_n,
+  input  logic       clk_reg,
+  input  logic       rst_reg_n,
+  input  logic       test_mode,
+  output logic [7:0] partition_rst_n,
+  output logic       north_rst_n,
+  output logic       east_rst_n,
+  output logic       south_rst_n,
+  output logic       reg_rst_n
+);
+
+  logic       core_released_n;
+  logic       trunk_rst_n;
+  logic [1:0] column_rst_n;
+
+  // Synchronizers
+  fbc_reset_sync u_core_sync (
+    .clk(clk_core),
+    .rst_in_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_released_n)
+  );
+
+  fbc_reset_sync u_reg_sync (
+    .clk(clk_reg),
+    .rst_in_n(rst_reg_n),
+    .test_mode(test_mode),
+    .rst_out_n(reg_rst_n)
+  );
+
+  // Core reset tree. The copies are kept apart so that each leaf can be placed
+  // near its load, which synthesis would otherwise merge into one flop.
+  always_ff @(posedge clk_core) begin
+    trunk_rst_n <= core_released_n;
+  end
+
+  for (genvar column = 0; column < 2; column++) begin : g_column
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      column_rst_n[column] <= trunk_rst_n;
+    end
+  end
+
+  for (genvar layer = 0; layer < 8; layer++) begin : g_partition
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      partition_rst_n[layer] <= column_rst_n[layer % 2];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    north_rst_n <= column_rst_n[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    east_rst_n <= column_rst_n[1];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    south_rst_n <= column_rst_n[0];
+  end
+
+endmodule

@@ -1,0 +1,64 @@
+// Writeback input slice at the east edge.
+// The slice would otherwise take up to two beats that the encoder never asks
+// for, so it keeps its own count of the beats left in the surface (64 per
+// superblock, loaded by START) and opens wb_ready only while beats remain.
+module fbc_top_wb_slice (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         start,
+  input  logic [19:0]  sb_count,
+  input  logic         wb_valid,
+  output logic         wb_ready,
+  input  logic [127:0] wb_data,
+  input  logic         wb_last,
+  output logic         enc_valid,
+  input  logic         enc_ready,
+  output logic [127:0] enc_data,
+  output logic         enc_last
+);
+
+  logic [25:0] beats_left;
+  logic [25:0] beats_after;
+  logic        more_after;
+  logic        open;
+  logic        slice_ready;
+  logic        take;
+
+  assign wb_ready = open && slice_ready;
+  assign take = wb_valid && wb_ready;
+
+  // Beat budget. The count after a take comes from registers alone, so the
+  // port's valid only selects it.
+  assign beats_after = beats_left - 26'd1;
+  assign more_after = beats_after != 26'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_left <= 26'd0;
+      open <= 1'b0;
+    end else if (start) begin
+      beats_left <= {sb_count, 6'd0};
+      open <= sb_count != 20'd0;
+    end else if (take) begin
+      beats_left <= beats_after;
+      open <= more_after;
+    end
+  end
+
+  // Slice
+  fbc_top_slice #(
+    .WIDTH(129)
+  ) u_slice (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_valid(wb_valid && open),
+    .in_ready(slice_ready),
+    .in_data({wb_last, wb_data}),
+    .out_valid(enc_valid),
+    .out_ready(enc_ready),
+    .out_data({enc_last, enc_data})
+  );
+
+endmodule

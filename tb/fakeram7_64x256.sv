@@ -1,0 +1,27 @@
+// Behavioural model of the kit's fakeram7_64x256 macro
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] memory [64];
+
+  // Write
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read, held until the next read
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
