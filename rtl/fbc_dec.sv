@@ -1,6 +1,6 @@
 // Layer decoder partition
 module fbc_dec #(
-  parameter int HDR_SLOTS = 8
+  parameter int HDR_SLOTS = 6
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
