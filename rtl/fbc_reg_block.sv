@@ -158,7 +158,16 @@ module fbc_reg_block (
     end
   end
 
-  assign acknowledge = state == ACKNOWLEDGE;
+  // The acknowledge crosses to clk_reg, so it comes from its own flop: a
+  // decode of the two state bits could glitch high between EXECUTE and
+  // LAYER_WAIT.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= ((state == EXECUTE) && !layer_access) || ((state == LAYER_WAIT) && layer_answer) || ((state == ACKNOWLEDGE) && request_seen);
+    end
+  end
 
   // Partition answer
   always_comb begin

@@ -1,0 +1,130 @@
+# Tapir-FBC build
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# Threads for each openroad run, passed in the environment so that it is no
+# part of a stage's stamp
+NUM_CORES ?= 4
+export NUM_CORES
+RTL_DIR ?= rtl
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+
+# The platform's list is replaced on the command line, so it is repeated here.
+# DFFHQx4 has no scan twin, so synthesis must not map to it.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+LIB_TCL = $(sort $(wildcard flow/lib/*.tcl))
+
+results = $(BUILD)/results/asap7/$(1)/base
+
+# Stage results under the names that the sign-off configuration reads: block, ORFS name, name
+publish = mkdir -p $(BUILD)/$(1)/results && cp -p $(call results,$(1))/$(2) $(BUILD)/$(1)/results/$(3)
+
+# ORFS for one block, run from the project root
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+	RTL_DIR=$(RTL_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# One of our own scripts in openroad, with a block's settings: block, script, log name
+orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
+
+.PHONY: help
+help:
+	@echo "fbc_dec-synth fbc_dec-floorplan fbc_dec-place  partition stages"
+	@echo "fbc_dec-cts fbc_dec-route fbc_dec-final        partition stages after placement"
+	@echo "ci-flow                                         partition to placement, with the flow checks"
+	@echo "check-targets                                   floorplan and scan targets on the placed partition"
+	@echo "check-targets-bad                               the same check on a damaged copy, which must fail"
+
+# Layer decoder partition
+
+.PHONY: fbc_dec-synth fbc_dec-floorplan fbc_dec-place fbc_dec-place-stage fbc_dec-place-timing
+
+fbc_dec-synth:
+	@scripts/flow/stamp $(STAMPS)/fbc_dec.synth $(call results,fbc_dec)/1_synth.odb \
+	  -- $(RTL_FILES) flow/fbc_dec/config.mk constraints/fbc_dec.flow.sdc constraints/fbc_dec.func.sdc \
+	  -- $(call orfs,fbc_dec) do-yosys-canonicalize do-yosys do-1_synth
+	@$(call publish,fbc_dec,1_2_yosys.v,1_synth.v)
+
+fbc_dec-floorplan: fbc_dec-synth
+	@scripts/flow/stamp $(STAMPS)/fbc_dec.floorplan $(call results,fbc_dec)/2_floorplan.odb \
+	  -- $(STAMPS)/fbc_dec.synth $(LIB_TCL) flow/fbc_dec/outline.tcl flow/fbc_dec/floorplan.tcl \
+	     flow/fbc_dec/scan_swap.tcl flow/fbc_dec/pdn.tcl \
+	  -- $(call orfs_run,fbc_dec,flow/lib/run_floorplan.tcl,2_floorplan)
+
+fbc_dec-place: fbc_dec-place-stage
+	@$(MAKE) --no-print-directory fbc_dec-place-timing
+
+fbc_dec-place-stage: fbc_dec-floorplan
+	@scripts/flow/stamp $(STAMPS)/fbc_dec.place $(call results,fbc_dec)/3_place.odb \
+	  -- $(STAMPS)/fbc_dec.floorplan $(LIB_TCL) flow/fbc_dec/scan_stitch.tcl \
+	  -- $(call orfs_run,fbc_dec,flow/lib/run_place.tcl,3_place)
+	@$(call publish,fbc_dec,3_place.odb,3_place.odb)
+
+fbc_dec-place-timing:
+	@scripts/flow/stamp $(STAMPS)/fbc_dec.place_timing $(BUILD)/fbc_dec/place_timing.rpt \
+	  -- $(STAMPS)/fbc_dec.place scripts/flow/report_timing.tcl scripts/flow/load_block.tcl \
+	  -- $(call orfs_run,fbc_dec,scripts/flow/report_timing.tcl,place_timing) STAGE_ODB=3_place.odb \
+	     CHECK_SDC=constraints/fbc_dec.func.sdc REPORT_FILE=$(BUILD)/fbc_dec/place_timing.rpt
+
+.PHONY: fbc_dec-cts fbc_dec-route fbc_dec-final
+
+fbc_dec-cts: fbc_dec-place-stage
+	@scripts/flow/stamp $(STAMPS)/fbc_dec.cts $(call results,fbc_dec)/4_cts.odb \
+	  -- $(STAMPS)/fbc_dec.place flow/fbc_dec/clock.tcl constraints/fbc_dec.flow.sdc constraints/fbc_dec.func.sdc \
+	  -- $(call orfs,fbc_dec) do-4_1_cts do-4_cts
+
+fbc_dec-route: fbc_dec-cts
+	@scripts/flow/stamp $(STAMPS)/fbc_dec.route $(call results,fbc_dec)/5_route.odb \
+	  -- $(STAMPS)/fbc_dec.cts \
+	  -- $(call orfs,fbc_dec) do-route
+
+fbc_dec-final: fbc_dec-route
+	@scripts/flow/stamp $(STAMPS)/fbc_dec.final $(call results,fbc_dec)/6_final.gds \
+	  -- $(STAMPS)/fbc_dec.route \
+	  -- $(call orfs,fbc_dec) do-finish do-gds
+	@$(call publish,fbc_dec,6_final.odb,6_final.odb)
+	@$(call publish,fbc_dec,6_final.gds,6_final.gds)
+
+# Flow checks on the placed partition: each constraint file in a session of
+# its own, and the layout without libraries
+FBC_DEC_SDCS := func shift flow
+FBC_DEC_CHECKS := $(FBC_DEC_SDCS:%=fbc_dec-check-%) fbc_dec-check-layout
+
+.PHONY: ci-flow check-targets check-targets-bad $(FBC_DEC_CHECKS)
+
+# CI builds from nothing with all eight threads, then runs the checks and the
+# timing report side by side at one thread each.
+ci-flow:
+	$(MAKE) --no-print-directory NUM_CORES=8 fbc_dec-place-stage
+	$(MAKE) --no-print-directory -j5 NUM_CORES=1 $(FBC_DEC_CHECKS) fbc_dec-place-timing
+	scripts/flow/check_targets fbc_dec
+
+$(FBC_DEC_SDCS:%=fbc_dec-check-%): fbc_dec-check-%:
+	@$(call orfs_run,fbc_dec,scripts/flow/check_sdc.tcl,check_$*) STAGE_ODB=3_place.odb \
+	  CHECK_SDC=constraints/fbc_dec.$*.sdc > $(BUILD)/fbc_dec/check_$*.log 2>&1 \
+	  || { grep -h "CHECK FAIL\|Error" $(BUILD)/fbc_dec/check_$*.log; exit 1; }
+	@grep -h "^note:\|^constraint checks" $(BUILD)/fbc_dec/check_$*.log
+
+fbc_dec-check-layout:
+	@CHECK_ODB=$(call results,fbc_dec)/3_place.odb openroad -no_init -no_splash -threads $(NUM_CORES) \
+	  -exit scripts/flow/check_layout.tcl > $(BUILD)/fbc_dec/check_layout.log 2>&1 \
+	  || { grep -h "CHECK FAIL\|Error" $(BUILD)/fbc_dec/check_layout.log; exit 1; }
+	@grep -h "^layout checks" $(BUILD)/fbc_dec/check_layout.log
+
+check-targets: fbc_dec-place
+	scripts/flow/check_targets fbc_dec
+
+# The same check on a damaged copy, which it must reject for each damage
+check-targets-bad: fbc_dec-place
+	GOOD_ODB=$(call results,fbc_dec)/3_place.odb BAD_ODB=$(BUILD)/fbc_dec/flow_bad.odb \
+	  openroad -no_init -no_splash -exit tests/cases/flow_bad/damage.tcl > $(BUILD)/fbc_dec/flow_bad.log 2>&1
+	! scripts/flow/check_targets fbc_dec --odb $(BUILD)/fbc_dec/flow_bad.odb > $(BUILD)/fbc_dec/flow_bad.txt
+	@cat $(BUILD)/fbc_dec/flow_bad.txt
+	grep -q "^FAIL SRAM orientation" $(BUILD)/fbc_dec/flow_bad.txt
+	grep -q "^FAIL pin sides" $(BUILD)/fbc_dec/flow_bad.txt
+	grep -q "^FAIL scan chain domains" $(BUILD)/fbc_dec/flow_bad.txt
+	@echo "check-targets-bad: every damage was found"
+-include flow/tapir_fbc/rules.mk

@@ -1,0 +1,40 @@
+# Layer decoder partition, functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Core clock
+set period 937.5
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 28 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Test pins held in functional mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The payload buffer SRAM has a typical view only, so it gets twice the derate.
+set sram [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late 1.10 -cell_delay $sram
+set_timing_derate -late 1.10 -cell_check $sram
+
+# Partition ports
+# Every port is registered on both sides. The top owns 60% of the cycle for
+# the wire between its flop and ours, so 40% is left inside the partition.
+# pix_ready and rq_ready also reach the enables of an output register and its
+# skid register, and the flow buffers that fanout within the same budget.
+set outside [at_mean_arrival clk_core]
+set port_budget [expr {0.6 * $period}]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max $port_budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $port_budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

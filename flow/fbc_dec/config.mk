@@ -1,0 +1,52 @@
+# Layer decoder partition
+
+# Design
+export PLATFORM         = asap7
+export DESIGN_NAME      = fbc_dec
+export DESIGN_NICKNAME  = fbc_dec
+RTL_DIR                ?= rtl
+export VERILOG_FILES    = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export VERILOG_TOP_PARAMS = HDR_SLOTS 6
+export SDC_FILE         = constraints/fbc_dec.flow.sdc
+export FLOW_SDC_FILE    = constraints/fbc_dec.flow.sdc
+
+# Libraries and corners
+export ASAP7_USE_VT     = LVT RVT SLVT
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = flow/lib/rc.tcl
+
+# Synthesis
+export CORNER           = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS       = -noabc
+export ADDER_MAP_FILE   =
+export ABC_CLOCK_PERIOD_IN_PS = 937.5
+
+# Floorplan
+export PRE_FLOORPLAN_TCL  = flow/fbc_dec/outline.tcl
+export FOOTPRINT_TCL      = flow/fbc_dec/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/fbc_dec/scan_swap.tcl
+export PDN_TCL            = flow/fbc_dec/pdn.tcl
+export MACRO_PLACE_HALO   = 1.5 1.5
+export MACRO_ROWS_HALO_X  = 1.5
+export MACRO_ROWS_HALO_Y  = 1.5
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+
+# Placement
+export PLACE_DENSITY      = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/fbc_dec/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/lib/supply.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL       = flow/fbc_dec/clock.tcl
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Reports
+export SKIP_REPORT_METRICS = 1

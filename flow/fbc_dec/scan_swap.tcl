@@ -1,0 +1,3 @@
+# Scan flops in place of plain flops
+source flow/lib/scan.tcl
+scan_swap
