@@ -24,7 +24,7 @@ module fbc_wb_stats (
   // Minimum and maximum of four bytes from one level of compares. Ties pick the first
   // minimum and the last maximum, so each select is one-hot.
   function automatic logic [15:0] range4(input logic [31:0] values);
-    logic [3:0][3:0] greater;
+    logic [15:0]     greater;
     logic [7:0]      low;
     logic [7:0]      high;
     logic            is_low;
@@ -32,7 +32,7 @@ module fbc_wb_stats (
     greater = '0;
     for (int i = 0; i < 4; i++) begin
       for (int j = i + 1; j < 4; j++) begin
-        greater[i][j] = values[8*i +: 8] > values[8*j +: 8];
+        greater[4*i + j] = values[8*i +: 8] > values[8*j +: 8];
       end
     end
     low  = 8'd0;
@@ -42,11 +42,11 @@ module fbc_wb_stats (
       is_high = 1'b1;
       for (int j = 0; j < 4; j++) begin
         if (j > i) begin
-          is_low  = is_low && !greater[i][j];
-          is_high = is_high && greater[i][j];
+          is_low  = is_low && !greater[4*i + j];
+          is_high = is_high && greater[4*i + j];
         end else if (j < i) begin
-          is_low  = is_low && greater[j][i];
-          is_high = is_high && !greater[j][i];
+          is_low  = is_low && greater[4*j + i];
+          is_high = is_high && !greater[4*j + i];
         end
       end
       low  = low | (is_low ? values[8*i +: 8] : 8'd0);
