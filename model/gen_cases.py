@@ -515,6 +515,121 @@ def wb_stall_case():
     write_case('wb_stall', {}, writeback, notes=notes)
 
 
+EDGE_COUNT = 21
+EDGE_HEADER_ERRORS = (3, 4, 5)
+EDGE_CHOICES = [(0, 4, 1, 0), (1, 5, 2, 3), (2, 6, 0, 8), (3, 7, 4, 1), (8, 4, 8, 2), (5, 5, 5, 5),
+                (6, 7, 0, 0), (7, 6, 3, 4), (4, 8, 6, 7), (0, 0, 0, 0), (8, 8, 8, 4), (1, 4, 7, 0)]
+FLOOD_COUNT = 256
+
+
+def place_payloads(surface, crossings):
+    """Compact pointers, except that superblock k starts crossings[k] beats before a 4 KB boundary."""
+    page_beats = 4096 // BEAT_BYTES
+    assert surface.payload_base % 4096 == 0
+    pointers = []
+    position = 0
+    for index, payload in enumerate(surface.payloads):
+        if index in crossings:
+            before = crossings[index]
+            start = (position + before + page_beats - 1) // page_beats * page_beats - before
+            position = start
+        pointers.append(position)
+        position += len(payload) // BEAT_BYTES
+    surface.pointers = pointers
+
+
+def edge_surface(layer):
+    """Odd count, a header table across a 4 KB boundary, split payloads with errors in either half."""
+    base = REGION_BYTES * layer
+    superblocks = tiled_superblocks(900 + layer, EDGE_COUNT, EDGE_CHOICES)
+    for index, pixels in zip((1, 3, 12, EDGE_COUNT - 1), noise_superblocks(920 + layer, 4)):
+        superblocks[index] = pixels
+    surface = encoded_surface(base + 0x1000 - BEAT_BYTES * (2 + layer % 4), base + 0x2000, superblocks)
+
+    split_one = 8 + layer
+    split_three = 20 - layer
+    place_payloads(surface, {1: split_one, 3: split_three, 14: 2, 17: 5})
+    pointers = surface.pointers
+
+    errors = set()
+    for word in EDGE_HEADER_ERRORS:
+        errors.add(surface.header_base + BEAT_BYTES * word)
+        for index in (2 * word, 2 * word + 1):
+            surface.faults[index] = 'error response on header word %d (HDR_ERR)' % word
+    last_beat = len(surface.payloads[14]) // BEAT_BYTES - 1
+    payload_errors = ((1, split_one + 3 + layer % 5, 'in the second half of its split read'),
+                      (3, split_three, 'the first beat after its 4 KB boundary'),
+                      (12, 5 + layer, 'a middle beat'),
+                      (14, last_beat, 'its last beat, after its 4 KB boundary'),
+                      (EDGE_COUNT - 1, 31, 'the last beat of the surface'))
+    for index, beat, where in payload_errors:
+        errors.add(surface.payload_base + BEAT_BYTES * (pointers[index] + beat))
+        surface.faults[index] = 'error response on payload beat %d, %s (PAY_ERR)' % (beat, where)
+    return surface, errors
+
+
+def flood_surface(layer):
+    """One-beat records only: each header holds a length code outside 3 to 32, so no payload is read."""
+    base = REGION_BYTES * layer
+    rng = random.Random(950)
+    flat = [[tuple(rng.randrange(256) for _ in range(4))] * 256 for _ in range(FLOOD_COUNT)]
+    surface = encoded_surface(base, base + FLOOD_COUNT * HEADER_BYTES, flat)
+    bad_codes = [0, 1, 2] + list(range(33, 64))
+    for index, lengths in enumerate(surface.lengths):
+        subblock = index % SUBBLOCKS
+        lengths[subblock] = bad_codes[index % len(bad_codes)]
+        surface.faults[index] = 'subblock %d length code %d (FMT_ERR)' % (subblock, lengths[subblock])
+    return surface
+
+
+def edges_case():
+    layers = {}
+    errors = set()
+    for layer in range(LAYERS - 1):
+        layers[layer], layer_errors = edge_surface(layer)
+        errors |= layer_errors
+    layers[LAYERS - 1] = flood_surface(LAYERS - 1)
+
+    notes = ['Layers 0 to 6 hold %d superblocks each, an odd count, so the upper half of the' % EDGE_COUNT,
+             'last header word is read and must be ignored. It holds a valid header that points',
+             'at superblock 0, so a decoder that used it would read a payload past the surface.',
+             'Each header table starts 2 to 5 words before a 4 KB boundary, and header words',
+             '%d to %d take error responses. Superblocks 1, 3, 14 and 17 are split at a 4 KB'
+             % (EDGE_HEADER_ERRORS[0], EDGE_HEADER_ERRORS[-1]),
+             'boundary. Superblock %d is raw with an error on its last beat, the last beat that' % (EDGE_COUNT - 1),
+             'the surface reads. Layer 7 holds %d superblocks, each with one length code' % FLOOD_COUNT,
+             'outside 3 to 32, so every record is one header beat, the records cover every',
+             'address of the payload buffer in both laps, and the surface sends only zero pixels.']
+    write_case('edges', layers, errors=errors, notes=notes)
+
+    # The image again, with a header to be ignored in the upper half of each table's last word
+    memory = Memory()
+    for surface in layers.values():
+        store(memory, surface)
+    for layer in range(LAYERS - 1):
+        surface = layers[layer]
+        memory.write(surface.header_base + HEADER_BYTES * EDGE_COUNT,
+                     header_bytes(surface.pointers[0], surface.lengths[0]))
+    write_image(CASES / 'edges' / 'mem.hex', image_words(memory), 64)
+
+    for layer in range(LAYERS - 1):
+        surface = layers[layer]
+        lengths = surface.lengths
+        assert surface.header_base // 4096 != (surface.header_base + HEADER_BYTES * (EDGE_COUNT + 1) - 1) // 4096
+        for index in (1, 3, 14, 17):
+            start = surface.payload_base + BEAT_BYTES * surface.pointers[index]
+            end = start + len(surface.payloads[index])
+            assert start // 4096 != (end - 1) // 4096, (layer, index)
+        zeroed = {index: zeroed_subblocks(surface.decoded[index], surface.reference[index])
+                  for index in range(EDGE_COUNT)}
+        for word in EDGE_HEADER_ERRORS:
+            assert zeroed[2 * word] == zeroed[2 * word + 1] == list(range(SUBBLOCKS))
+        assert zeroed[EDGE_COUNT - 1] == [15] and zeroed[1] and zeroed[3] and zeroed[12]
+        assert zeroed[14] and zeroed[14][0] > 0 and lengths[14] != [RAW_CODE] * SUBBLOCKS
+        assert all(not zeroed[index] for index in (0, 2, 4, 5, 13, 15, 16, 17, 18))
+    assert all(beat == 0 for beats in layers[LAYERS - 1].decoded for beat in beats)
+
+
 def main():
     workload_case()
     raw_case()
@@ -523,6 +638,7 @@ def main():
     cross4k_case()
     reset_case()
     wb_stall_case()
+    edges_case()
     return 0
 
 

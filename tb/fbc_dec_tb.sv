@@ -3,7 +3,7 @@
 
 module fbc_dec_tb;
 
-  localparam int LINK_BEATS = 4096;
+  localparam int LINK_BEATS = 16384;
 
   // Layer registers
   localparam logic [3:0] CTRL = 4'd0;
@@ -381,9 +381,9 @@ module fbc_dec_tb;
   // Surfaces
   task automatic setup(input logic [39:0] header_base, input logic [39:0] payload_base, input int count);
     write(HDR_LO, header_base[31:0]);
-    if (header_base[39:32] != 0) write(HDR_HI, {24'b0, header_base[39:32]});
+    write(HDR_HI, {24'b0, header_base[39:32]});
     write(PAY_LO, payload_base[31:0]);
-    if (payload_base[39:32] != 0) write(PAY_HI, {24'b0, payload_base[39:32]});
+    write(PAY_HI, {24'b0, payload_base[39:32]});
     write(COUNT, 32'(count));
     run_hdr = header_base;
     run_pay = payload_base;
@@ -487,17 +487,61 @@ module fbc_dec_tb;
     end
     wait_link(1000);
     group("latency: pixels");
+    check_end(3'b000, 3'b000);
+    group("latency: status");
+
+    // The next header word returns from 0 to 13 cycles before the payload of a raw superblock,
+    // so that in one of these cycles the partition writes the next record's header into the
+    // bank that holds the first payload beat. Superblock 1 of the edges case is raw and split at
+    // a 4 KB boundary, and superblock 2 is in the second header word.
+    load_case("edges");
+    for (int offset = 0; offset < 14; offset++) begin
+      int waited;
+      reset(2);
+      u_memory.latency = 24;
+      u_memory.header_limit[0] = 1;
+      u_memory.payload_limit[0] = 1;
+      load_pixels("edges", 0);
+      setup(case_hdr[0], case_pay[0], 3);
+      start();
+      waited = 0;
+      while (link_index < 64 && waited < 2000) begin
+        step();
+        waited++;
+      end
+      repeat (20) step();
+      u_memory.header_limit[0] = 2;
+      repeat (offset) step();
+      u_memory.payload_limit[0] = 2;
+      waited = 0;
+      while (u_memory.first_beat_cycle[0][1] < 0 && waited < 2000) begin
+        step();
+        waited++;
+      end
+      u_memory.payload_limit[0] = 3;
+      wait_link(2000);
+      latency = u_sink.first_valid_cycle[1] - u_memory.first_beat_cycle[0][1];
+      $display("header word 1 returned %0d cycles before the payload: superblock 1 takes %0d cycles", offset,
+               latency);
+      if (u_memory.first_beat_cycle[0][1] < 0 || u_sink.first_valid_cycle[1] < 0)
+        fail($sformatf("superblock 1 not seen with the header %0d cycles ahead", offset));
+      if (latency > worst) worst = latency;
+      check_flags();
+    end
+    u_memory.header_limit[0] = 1 << 30;
+    u_memory.payload_limit[0] = 1 << 30;
+    group("latency: next header written as the first payload beat arrives");
+
     $display("FIGURE decode_latency %0d", worst);
     if (worst > 12) fail($sformatf("decode latency %0d cycles, limit 12", worst));
-    check_end(3'b000, 3'b000);
-    group("latency: bound and status");
+    group("latency: bound");
   endtask
 
   // Errors, then a clean surface on the same partition
   task automatic run_errors();
     logic [2:0] must;
     logic [2:0] may;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 40000.0;
     reset(4);
     load_case("errors");
     u_memory.latency = 100;
@@ -522,11 +566,23 @@ module fbc_dec_tb;
       check_end(3'b000, 3'b000);
     end
     group("errors: clean surfaces afterwards");
+
+    // One-beat records only, whose headers land on every buffer address in both laps and are
+    // read well after they were written. The link stalls early until the buffer is full, so
+    // that headers of the second lap are written while the first lap is still unread.
+    load_case("edges");
+    link_stall_at = 2 * 64 + 5;
+    link_stall_length = 3000;
+    start_case_layer("edges", 7);
+    wait_link(24000);
+    check_flags();
+    link_stall_at = -1;
+    group("errors: 256 superblocks with bad length codes");
   endtask
 
   // Payloads across 4 KB boundaries
   task automatic run_cross4k();
-    watchdog_ns = 20000.0;
+    watchdog_ns = 50000.0;
     reset(4);
     load_case("cross4k");
     u_memory.latency = 60;
@@ -536,6 +592,26 @@ module fbc_dec_tb;
     wait_link(6000);
     check_end(3'b000, 3'b000);
     group("cross4k: split reads and pixels, bases above 4 GB");
+
+    // Odd counts, header tables across a 4 KB boundary and error responses in split reads.
+    // The link stalls in superblock 16 until every later record has returned, so the buffer
+    // is full of unread beats when the surface's last beat, an error beat, is written.
+    load_case("edges");
+    for (int layer = 0; layer < 7; layer++) begin
+      link_mode = layer % 2;
+      link_percent = 60;
+      link_stall_at = 16 * 64 + 4 + 6 * layer;
+      link_stall_length = 1000;
+      u_memory.return_mode = layer % 3 == 2 ? 1 : 0;
+      u_memory.bubble_percent = 25;
+      start_case_layer("edges", layer);
+      wait_link(8000);
+      check_flags();
+    end
+    link_mode = 0;
+    link_stall_at = -1;
+    u_memory.return_mode = 0;
+    group("cross4k: odd counts, header tables across 4 KB, errors after the boundary, full buffer");
   endtask
 
   // Raw content

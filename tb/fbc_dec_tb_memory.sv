@@ -381,6 +381,7 @@ module fbc_dec_tb_memory #(
       1: return random_below(100) < ready_percent;
       2: return cycle % 2 == 0;
       3: return gap_phase >= gap_length;
+      5: return req_valid && !req_ready;
       default: return gap_phase >= gap_length && random_below(100) < ready_percent;
     endcase
   endfunction

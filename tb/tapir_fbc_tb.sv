@@ -4,7 +4,7 @@
 module tapir_fbc_tb;
 
   localparam int LAYERS = 8;
-  localparam int LINK_BEATS = 4096;
+  localparam int LINK_BEATS = 16384;
   localparam logic [31:0] ID_VALUE = 32'h54464243;
 
   // Register map
@@ -464,9 +464,9 @@ module tapir_fbc_tb;
   task automatic setup_layer(input int layer, input logic [39:0] header_base, input logic [39:0] payload_base,
                              input int count);
     write(layer_addr(layer, HDR_LO), header_base[31:0]);
-    if (header_base[39:32] != 0) write(layer_addr(layer, HDR_HI), {24'b0, header_base[39:32]});
+    write(layer_addr(layer, HDR_HI), {24'b0, header_base[39:32]});
     write(layer_addr(layer, PAY_LO), payload_base[31:0]);
-    if (payload_base[39:32] != 0) write(layer_addr(layer, PAY_HI), {24'b0, payload_base[39:32]});
+    write(layer_addr(layer, PAY_HI), {24'b0, payload_base[39:32]});
     write(layer_addr(layer, COUNT), 32'(count));
     run_hdr[layer] = header_base;
     run_pay[layer] = payload_base;
@@ -491,9 +491,9 @@ module tapir_fbc_tb;
 
   task automatic setup_wb(input logic [39:0] header_base, input logic [39:0] payload_base, input int count);
     write(WB_HDR_LO, header_base[31:0]);
-    if (header_base[39:32] != 0) write(WB_HDR_HI, {24'b0, header_base[39:32]});
+    write(WB_HDR_HI, {24'b0, header_base[39:32]});
     write(WB_PAY_LO, payload_base[31:0]);
-    if (payload_base[39:32] != 0) write(WB_PAY_HI, {24'b0, payload_base[39:32]});
+    write(WB_PAY_HI, {24'b0, payload_base[39:32]});
     write(WB_COUNT, 32'(count));
     run_wb_hdr = header_base;
     run_wb_pay = payload_base;
@@ -656,7 +656,7 @@ module tapir_fbc_tb;
     logic [2:0] may [3];
     logic [31:0] want;
     logic [31:0] known;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 50000.0;
     power_up(40.0);
     load_case("errors");
     write(IRQ_ENABLE, 32'h00700);
@@ -690,11 +690,27 @@ module tapir_fbc_tb;
     expect_read(IRQ_STATUS, 32'h7, "IRQ_STATUS after clearing layer 0's error bits");
     expect_irq(0, "layer 0 error bits cleared");
     group("errors: sticky bits, interrupt and SENT");
+
+    // One-beat records only, on every layer at once: their headers land on every buffer
+    // address in both laps and are read well after they were written. Each link stalls early
+    // until its buffer is full, so that headers of the second lap are written while the first
+    // lap is still unread.
+    load_case("edges");
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      read_hex_128(case_file("edges", "pix_7.hex"), layer * LINK_BEATS);
+      setup_layer(layer, case_hdr[7], case_pay[7], case_count[7]);
+      link_stall_at[layer] = 2 * 64 + 5 + layer;
+      link_stall_length[layer] = 3000;
+    end
+    for (int layer = 0; layer < LAYERS; layer++) start_layer(layer);
+    wait_links(8'hff, 24000);
+    for (int layer = 0; layer < LAYERS; layer++) check_layer_flags(layer);
+    group("errors: 256 superblocks with bad length codes on every layer");
   endtask
 
   // Payloads across 4 KB boundaries
   task automatic run_cross4k();
-    watchdog_ns = 20000.0;
+    watchdog_ns = 60000.0;
     power_up(40.0);
     load_case("cross4k");
 
@@ -704,6 +720,29 @@ module tapir_fbc_tb;
     wait_links(8'h01, 6000);
     check_layer(0, 3'b000, 3'b000);
     group("cross4k: split reads and pixels, bases above 4 GB");
+
+    // Every layer at once: an odd count, a header table across a 4 KB boundary, error
+    // responses on three header words and on payload beats on both sides of 4 KB boundaries.
+    // Layer 7 decodes layer 0's surface. Links stall at random or for long stretches, and the
+    // read returns are shuffled with gaps.
+    load_case("edges");
+    read_hex_128(case_file("edges", "pix_0.hex"), 7 * LINK_BEATS);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      int source = layer < 7 ? layer : 0;
+      setup_layer(layer, case_hdr[source], case_pay[source], case_count[source]);
+    end
+    link_mode = '{1, 0, 1, 2, 1, 0, 1, 2};
+    link_percent = '{40, 100, 70, 100, 55, 100, 85, 100};
+    link_stall_at[1] = 16 * 64 + 10;
+    link_stall_length[1] = 1500;
+    link_stall_at[5] = 7 * 64 + 33;
+    link_stall_length[5] = 900;
+    u_axi.u_memory.return_mode = 1;
+    u_axi.u_memory.bubble_percent = 15;
+    for (int layer = 0; layer < LAYERS; layer++) start_layer(layer);
+    wait_links(8'hff, 20000);
+    for (int layer = 0; layer < LAYERS; layer++) check_layer_flags(layer);
+    group("cross4k: odd counts, header tables across 4 KB, errors in split reads on every layer");
   endtask
 
   // Stalls on every channel
@@ -775,6 +814,16 @@ module tapir_fbc_tb;
     wait_links(8'h04, 4000);
     check_layer(2, 3'b000, 3'b000);
     group("stalls: single layer restarted, back-to-back and alternating grants");
+
+    // ARREADY rises only after the interconnect has seen ARVALID, which AXI allows
+    u_axi.u_memory.ready_mode = 5;
+    u_axi.u_memory.return_mode = 0;
+    start_layer(5);
+    start_layer(6);
+    wait_links(8'h60, 6000);
+    check_layer(5, 3'b000, 3'b000);
+    check_layer(6, 3'b000, 3'b000);
+    group("stalls: read address ready waits for valid");
   endtask
 
   // Writeback under stalls and errors
@@ -828,6 +877,15 @@ module tapir_fbc_tb;
     wait_wb(3000);
     check_wb(0);
     group("wb_stall: restart, and DONE after the last response");
+
+    // AWREADY and WREADY rise only after the interconnect has seen the valid, which AXI allows
+    u_axi.aw_mode = 3;
+    u_axi.w_mode = 3;
+    u_axi.b_latency = 12;
+    start_wb();
+    wait_wb(8000);
+    check_wb(0);
+    group("wb_stall: write address and data ready wait for valid");
   endtask
 
   // Core reset alone

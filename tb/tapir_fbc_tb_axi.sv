@@ -399,8 +399,9 @@ module tapir_fbc_tb_axi (
         b_head++;
       end
 
-      aw_ready_q <= next_ready(aw_mode);
-      w_ready_q <= next_ready(w_mode);
+      // Mode 3 raises ready only in answer to a valid
+      aw_ready_q <= aw_mode == 3 ? axi_awvalid && !axi_awready : next_ready(aw_mode);
+      w_ready_q <= w_mode == 3 ? axi_wvalid && !axi_wready : next_ready(w_mode);
     end
   end
 
