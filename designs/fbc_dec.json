@@ -51,7 +51,8 @@
       "+test=stalls",
       "+test=reset",
       "+test=regs",
-      "+test=raw"
+      "+test=raw",
+      "+test=boundary"
     ]
   },
   "spec": "doc/spec.rst",

@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work began, and aga
      - Subblock 15's A field ends in the last payload beat while the window holds exactly the last two beats, so the next superblock's first prefix is read a cycle late and the superblock takes 65 cycles.
      - high
      - A prefetch register holds the next payload beat beside the window, and a superblock's first prefix is read from its low 16 bits.
-     - ``test=workload``, ``fbc_dec:test=stream``
+     - ``fbc_dec:test=boundary`` (24 such superblocks at 64.00 cycles each), ``test=workload``
    * - S3
      - A core reset while a register read's acknowledge crosses to ``clk_reg`` clears the read data, and the register side returns zero or a mix.
      - high

@@ -6,7 +6,7 @@ import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
-from fbc_model import (BEAT_BITS, BEAT_BYTES, HEADER_BYTES, RAW_CODE, SUBBLOCKS,
+from fbc_model import (BEAT_BITS, encode_superblock, BEAT_BYTES, HEADER_BYTES, RAW_CODE, SUBBLOCKS,
                        compressed_bits, decode_superblock, encode_subblock, first_subblock_in_beat,
                        header_bytes, join_fields, link_beats, lengths_valid, pack_subblocks,
                        parse_header, payload_beats, planes_tile, subblock_pixels, subblock_starts,
@@ -218,6 +218,36 @@ def tiled_superblocks(seed, count, choices):
     rng = random.Random(seed)
     return [superblock_from_tiles([planes_tile(rng, rng.choice(choices)) for _ in range(SUBBLOCKS)])
             for _ in range(count)]
+
+
+def boundary_superblock(rng):
+    """Subblock 15 ends with an 8-plane A field that starts at bit 200 of the
+    second-last payload beat, so the window holds exactly the last two beats
+    when the next superblock's first prefix is needed."""
+    counts = [tuple(rng.randrange(5) for _ in range(4)) for _ in range(SUBBLOCKS - 1)]
+    used = sum(3 + sum(tile) for tile in counts)
+    for _ in range(1000):
+        last = (rng.randrange(7), rng.randrange(7), rng.randrange(7), 8)
+        if (used + 3 + sum(last)) % 16 == 5:
+            break
+    else:
+        raise RuntimeError('no last subblock fits the boundary')
+    counts.append(last)
+    pixels = superblock_from_tiles([planes_tile(rng, tile) for tile in counts])
+    lengths, _ = encode_superblock(pixels)
+    a_start = 16 * sum(lengths) - (8 + 16 * 8)
+    beats = payload_beats(lengths)
+    assert a_start % BEAT_BITS == 200 and a_start // BEAT_BITS == beats - 2
+    return pixels
+
+
+def boundary_case():
+    rng = random.Random(900)
+    surface = layer_surface(0, [boundary_superblock(rng) for _ in range(24)])
+    notes = ['Every superblock ends with an 8-plane A field in subblock 15 that starts at bit',
+             '200 of the second-last payload beat and ends in the last one, so the next',
+             'superblock\'s first prefix lies outside the window when it is needed.']
+    write_case('boundary', {0: surface}, notes=notes)
 
 
 # Output files
@@ -639,6 +669,7 @@ def main():
     reset_case()
     wb_stall_case()
     edges_case()
+    boundary_case()
     return 0
 
 

@@ -457,6 +457,25 @@ module fbc_dec_tb;
     group("stream: rate and status");
   endtask
 
+  // Superblocks whose last field ends in the last payload beat, with the
+  // data already buffered: the next first prefix lies outside the window
+  task automatic run_boundary();
+    real sb_rate;
+    watchdog_ns = 20000.0;
+    reset(4);
+    load_case("boundary");
+    u_memory.latency = 24;
+    start_case_layer("boundary", 0);
+    wait_link(12000);
+    group("boundary: pixels of superblocks ending on a beat edge");
+    sb_rate = rate(link_cycle_sb7, link_cycle_final, link_superblocks);
+    $display("FIGURE boundary_sb_cycles %0.2f", sb_rate);
+    if (sb_rate > 64.0 || link_superblocks != run_count)
+      fail($sformatf("decode rate %0.2f cycles per superblock at superblock ends, limit 64", sb_rate));
+    check_end(3'b000, 3'b000);
+    group("boundary: rate and status");
+  endtask
+
   // Decode latency with the link idle and ready
   task automatic run_latency();
     int worst;
@@ -906,6 +925,7 @@ module fbc_dec_tb;
       "reset":   run_reset();
       "regs":    run_regs();
       "raw":     run_raw();
+      "boundary": run_boundary();
       default:   fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
