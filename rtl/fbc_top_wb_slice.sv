@@ -19,8 +19,8 @@ module fbc_top_wb_slice (
 );
 
   logic [25:0] beats_left;
-  logic [25:0] beats_after;
-  logic        more_after;
+  logic        take_held;
+  logic        one_left;
   logic        open;
   logic        slice_ready;
   logic        take;
@@ -28,21 +28,28 @@ module fbc_top_wb_slice (
   assign wb_ready = open && slice_ready;
   assign take = wb_valid && wb_ready;
 
-  // Beat budget. The count after a take comes from registers alone, so the
-  // port's valid only selects it.
-  assign beats_after = beats_left - 26'd1;
-  assign more_after = beats_after != 26'd0;
+  // Beat budget. A take is counted a cycle later, so that the port's valid
+  // never reaches the decrement; open alone answers in the same cycle, from
+  // a flag that registers give.
+  assign one_left = take_held ? (beats_left == 26'd2) : (beats_left == 26'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_left <= 26'd0;
+      take_held <= 1'b0;
       open <= 1'b0;
     end else if (start) begin
       beats_left <= {sb_count, 6'd0};
+      take_held <= 1'b0;
       open <= sb_count != 20'd0;
-    end else if (take) begin
-      beats_left <= beats_after;
-      open <= more_after;
+    end else begin
+      if (take_held) begin
+        beats_left <= beats_left - 26'd1;
+      end
+      take_held <= take;
+      if (take && one_left) begin
+        open <= 1'b0;
+      end
     end
   end
 
