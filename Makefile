@@ -33,25 +33,30 @@ orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)
 .PHONY: help
 help:
 	@echo "fbc_dec-synth fbc_dec-floorplan fbc_dec-place  partition stages"
-	@echo "fbc_dec-cts fbc_dec-route fbc_dec-final        partition stages after placement"
+	@echo "fbc_dec-cts fbc_dec-grt fbc_dec-route          partition stages after placement"
+	@echo "fbc_dec-final fbc_dec-views fbc_dec-eco        GDS, timing views and abstract, ECO round"
+	@echo "fbc_dec-route-trial                             global route of the placed partition"
 	@echo "ci-flow                                         partition to placement, with the flow checks"
 	@echo "check-targets                                   floorplan and scan targets on the placed partition"
 	@echo "check-targets-bad                               the same check on a damaged copy, which must fail"
 
 # Layer decoder partition
 
+FBC_DEC_RTL = $(sort $(wildcard $(RTL_DIR)/fbc_dec*.sv)) $(RTL_DIR)/fbc_pbuf_ram.sv $(RTL_DIR)/fbc_clock_gate.sv
+FBC_DEC_SDCS_USED = constraints/fbc_dec.flow.sdc constraints/fbc_dec.func.sdc
+
 .PHONY: fbc_dec-synth fbc_dec-floorplan fbc_dec-place fbc_dec-place-stage fbc_dec-place-timing
 
 fbc_dec-synth:
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.synth $(call results,fbc_dec)/1_synth.odb \
-	  -- $(RTL_FILES) flow/fbc_dec/config.mk constraints/fbc_dec.flow.sdc constraints/fbc_dec.func.sdc \
+	  -- $(FBC_DEC_RTL) flow/fbc_dec/config.mk $(FBC_DEC_SDCS_USED) \
 	  -- $(call orfs,fbc_dec) do-yosys-canonicalize do-yosys do-1_synth
 	@$(call publish,fbc_dec,1_2_yosys.v,1_synth.v)
 
 fbc_dec-floorplan: fbc_dec-synth
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.floorplan $(call results,fbc_dec)/2_floorplan.odb \
 	  -- $(STAMPS)/fbc_dec.synth $(LIB_TCL) flow/fbc_dec/outline.tcl flow/fbc_dec/floorplan.tcl \
-	     flow/fbc_dec/scan_swap.tcl flow/fbc_dec/pdn.tcl \
+	     flow/fbc_dec/channel.tcl flow/fbc_dec/scan_swap.tcl flow/fbc_dec/pdn.tcl \
 	  -- $(call orfs_run,fbc_dec,flow/lib/run_floorplan.tcl,2_floorplan)
 
 fbc_dec-place: fbc_dec-place-stage
@@ -59,7 +64,7 @@ fbc_dec-place: fbc_dec-place-stage
 
 fbc_dec-place-stage: fbc_dec-floorplan
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.place $(call results,fbc_dec)/3_place.odb \
-	  -- $(STAMPS)/fbc_dec.floorplan $(LIB_TCL) flow/fbc_dec/scan_stitch.tcl \
+	  -- $(STAMPS)/fbc_dec.floorplan $(LIB_TCL) flow/fbc_dec/global_place_post.tcl flow/fbc_dec/scan_stitch.tcl \
 	  -- $(call orfs_run,fbc_dec,flow/lib/run_place.tcl,3_place)
 	@$(call publish,fbc_dec,3_place.odb,3_place.odb)
 
@@ -69,24 +74,74 @@ fbc_dec-place-timing:
 	  -- $(call orfs_run,fbc_dec,scripts/flow/report_timing.tcl,place_timing) STAGE_ODB=3_place.odb \
 	     CHECK_SDC=constraints/fbc_dec.func.sdc REPORT_FILE=$(BUILD)/fbc_dec/place_timing.rpt
 
-.PHONY: fbc_dec-cts fbc_dec-route fbc_dec-final
+# Global route on the placed database, for judging a floorplan before the tree
+.PHONY: fbc_dec-route-trial
+fbc_dec-route-trial: fbc_dec-place-stage
+	@$(call orfs_run,fbc_dec,scripts/flow/route_trial.tcl,route_trial) STAGE_ODB=3_place.odb \
+	  TRIAL_DIR=$(BUILD)/fbc_dec/route_trial > $(BUILD)/fbc_dec/route_trial.log 2>&1
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD)/fbc_dec/route_trial.log
+	@grep "^trial route" $(BUILD)/fbc_dec/route_trial.log
+
+# Clock tree, routing and GDS. Each stage keeps the ORFS database of its
+# own, and its timing and clock reports go to $(BUILD)/fbc_dec/.
+.PHONY: fbc_dec-cts fbc_dec-grt fbc_dec-route fbc_dec-final fbc_dec-reports
 
 fbc_dec-cts: fbc_dec-place-stage
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.cts $(call results,fbc_dec)/4_cts.odb \
-	  -- $(STAMPS)/fbc_dec.place flow/fbc_dec/clock.tcl constraints/fbc_dec.flow.sdc constraints/fbc_dec.func.sdc \
+	  -- $(STAMPS)/fbc_dec.place flow/fbc_dec/config_route.mk flow/fbc_dec/clock_pre.tcl \
+	     flow/fbc_dec/clock.tcl flow/lib/rc.tcl $(FBC_DEC_SDCS_USED) \
 	  -- $(call orfs,fbc_dec) do-4_1_cts do-4_cts
+	@$(MAKE) --no-print-directory fbc_dec-reports STAGE=4_cts
 
-fbc_dec-route: fbc_dec-cts
+fbc_dec-grt: fbc_dec-cts
+	@scripts/flow/stamp $(STAMPS)/fbc_dec.grt $(call results,fbc_dec)/5_1_grt.odb \
+	  -- $(STAMPS)/fbc_dec.cts flow/fbc_dec/config_route.mk \
+	  -- $(call orfs,fbc_dec) do-5_1_grt
+	@$(MAKE) --no-print-directory fbc_dec-reports STAGE=5_1_grt
+
+fbc_dec-route: fbc_dec-grt
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.route $(call results,fbc_dec)/5_route.odb \
-	  -- $(STAMPS)/fbc_dec.cts \
-	  -- $(call orfs,fbc_dec) do-route
+	  -- $(STAMPS)/fbc_dec.grt \
+	  -- $(call orfs,fbc_dec) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 fbc_dec-final: fbc_dec-route
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.final $(call results,fbc_dec)/6_final.gds \
 	  -- $(STAMPS)/fbc_dec.route \
 	  -- $(call orfs,fbc_dec) do-finish do-gds
-	@$(call publish,fbc_dec,6_final.odb,6_final.odb)
-	@$(call publish,fbc_dec,6_final.gds,6_final.gds)
+	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.def 6_final.spef 6_final.sdc; do \
+	  $(call publish,fbc_dec,$$file,$$file) || exit 1; \
+	done
+	@$(MAKE) --no-print-directory fbc_dec-reports STAGE=6_final
+
+# Timing views and abstract of the routed partition, for the top
+FBC_DEC_VIEW_DIR = $(BUILD)/fbc_dec/views
+
+.PHONY: fbc_dec-views fbc_dec-view-files
+fbc_dec-views: fbc_dec-final
+	@scripts/flow/stamp $(STAMPS)/fbc_dec.views $(FBC_DEC_VIEW_DIR)/fbc_dec.lef \
+	  -- $(STAMPS)/fbc_dec.final scripts/flow/write_views.tcl constraints/fbc_dec.views.sdc $(FBC_DEC_SDCS_USED) \
+	  -- $(MAKE) --no-print-directory fbc_dec-view-files
+
+fbc_dec-view-files:
+	@mkdir -p $(FBC_DEC_VIEW_DIR)
+	@for corner in slow fast typical; do \
+	  $(call orfs_run,fbc_dec,scripts/flow/write_views.tcl,views_$$corner) CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    VIEW_SDC=constraints/fbc_dec.views.sdc VIEW_DIR=$(FBC_DEC_VIEW_DIR) \
+	    > $(FBC_DEC_VIEW_DIR)/write_$$corner.log 2>&1 || exit 1; \
+	done
+	@ls $(FBC_DEC_VIEW_DIR)
+
+# Timing and clock reports of one stage, at both corners
+fbc_dec-reports:
+	@$(call orfs_run,fbc_dec,scripts/flow/report_timing.tcl,$(STAGE)_timing) STAGE_ODB=$(STAGE).odb \
+	  CHECK_SDC=constraints/fbc_dec.func.sdc REPORT_FILE=$(BUILD)/fbc_dec/$(STAGE)_timing.rpt \
+	  > $(BUILD)/fbc_dec/$(STAGE)_timing.log 2>&1
+	@$(call orfs_run,fbc_dec,scripts/flow/clock_report.tcl,$(STAGE)_clock) STAGE_ODB=$(STAGE).odb \
+	  CHECK_SDC=constraints/fbc_dec.func.sdc REPORT_FILE=$(BUILD)/fbc_dec/$(STAGE)_clock.rpt \
+	  > $(BUILD)/fbc_dec/$(STAGE)_clock.log 2>&1
+	@grep -h "^worst\|^tns" $(BUILD)/fbc_dec/$(STAGE)_timing.rpt
+	@grep -h "insertion delay\|SRAM" $(BUILD)/fbc_dec/$(STAGE)_clock.rpt
 
 # Flow checks on the placed partition: each constraint file in a session of
 # its own, and the layout without libraries
@@ -127,4 +182,9 @@ check-targets-bad: fbc_dec-place
 	grep -q "^FAIL pin sides" $(BUILD)/fbc_dec/flow_bad.txt
 	grep -q "^FAIL scan chain domains" $(BUILD)/fbc_dec/flow_bad.txt
 	@echo "check-targets-bad: every damage was found"
+# Landing checks; the test command of this repository
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 -include flow/tapir_fbc/rules.mk

@@ -41,7 +41,7 @@ signoff_step() {
 function_checks() {
   local level=$1
   signoff_step "$out/$level.function.txt" run "signoff/$level.toml" \
-    --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_$level"
+    --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_$level"
 }
 
 # Function checks of both levels run beside the partition flow
@@ -52,9 +52,13 @@ top_pid=$!
 
 step flow_fbc_dec make --no-print-directory NUM_CORES=2 ci-flow
 step check_targets_bad make --no-print-directory check-targets-bad
+step slvt_fbc_dec scripts/vt/run build/flow/fbc_dec/results/3_place.odb
+step slvt_bad scripts/vt/run --bad build/flow/fbc_dec/results/3_place.odb
+step xcheck scripts/xcheck/run
+step xcheck_bad scripts/xcheck/run_bad
 step early_fbc_dec signoff_step "$out/early_fbc_dec.txt" run signoff/fbc_dec.toml \
   --early build/flow/fbc_dec/results/3_place.odb --out "$out/early_fbc_dec"
-step synth_tapir_fbc make --no-print-directory NUM_CORES=2 tapir_fbc-synth
+step synth_tapir_fbc make --no-print-directory NUM_CORES=4 TOP_PARTITION=fbc_dec-views-stage tapir_fbc-synth
 step early_tapir_fbc signoff_step "$out/early_tapir_fbc.txt" run signoff/tapir_fbc.toml \
   --early build/flow/tapir_fbc/results/1_synth.v --out "$out/early_tapir_fbc"
 

@@ -50,3 +50,13 @@ reason = "AWID is always 0, so BID carries nothing; RRESP bit 1 alone tells an e
 what = "constant_output"
 names = ["axi_awid", "axi_arlen[7]", "axi_arlen[6]", "axi_arlen[5]", "axi_awlen[7]", "axi_awlen[6]", "axi_awlen[5]", "axi_awlen[4]", "axi_awlen[3]", "axi_awlen[2]", "axi_araddr[4]", "axi_araddr[3]", "axi_araddr[2]", "axi_araddr[1]", "axi_araddr[0]", "axi_awaddr[4]", "axi_awaddr[3]", "axi_awaddr[2]", "axi_awaddr[1]", "axi_awaddr[0]"]
 reason = "AWID is 0; reads are at most 32 beats and writes 4; every address is 32-byte aligned"
+
+# Scan ports are static in functional mode, but the partition views time
+# scan_in and scan_out against clk_core, so they keep a quarter cycle outside.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2344]
+output_ns = [0.0, 0.2344]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

@@ -5,7 +5,8 @@ export PLATFORM         = asap7
 export DESIGN_NAME      = fbc_dec
 export DESIGN_NICKNAME  = fbc_dec
 RTL_DIR                ?= rtl
-export VERILOG_FILES    = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export VERILOG_FILES    = $(sort $(wildcard $(RTL_DIR)/fbc_dec*.sv)) \
+                          $(RTL_DIR)/fbc_pbuf_ram.sv $(RTL_DIR)/fbc_clock_gate.sv
 export VERILOG_TOP_PARAMS = HDR_SLOTS 6
 export SDC_FILE         = constraints/fbc_dec.flow.sdc
 export FLOW_SDC_FILE    = constraints/fbc_dec.flow.sdc
@@ -30,6 +31,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 937.5
 export PRE_FLOORPLAN_TCL  = flow/fbc_dec/outline.tcl
 export FOOTPRINT_TCL      = flow/fbc_dec/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/fbc_dec/scan_swap.tcl
+export POST_TAPCELL_TCL   = flow/fbc_dec/channel.tcl
 export PDN_TCL            = flow/fbc_dec/pdn.tcl
 export MACRO_PLACE_HALO   = 1.5 1.5
 export MACRO_ROWS_HALO_X  = 1.5
@@ -39,14 +41,12 @@ export MAX_ROUTING_LAYER  = M6
 
 # Placement
 export PLACE_DENSITY      = 0.62
-export POST_GLOBAL_PLACE_TCL = flow/fbc_dec/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/fbc_dec/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = flow/lib/supply.tcl
-
-# Clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL       = flow/fbc_dec/clock.tcl
-export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 0
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree to GDS, in a file of its own so that a change there restages
+# only the clock tree and what follows it
+include flow/fbc_dec/config_route.mk

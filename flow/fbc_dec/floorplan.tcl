@@ -9,7 +9,7 @@ set core_south [expr {[$core yMin] / double($dbu)}]
 
 # Payload buffer SRAMs
 # Both sit at the west end on the south core edge. The west one is mirrored so
-# that the pin edges of both face a shared channel, where their hold buffers go.
+# that the pin edges of both face a shared channel (channel.tcl).
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
@@ -21,7 +21,7 @@ if {[llength $srams] != 2} {
 }
 lassign [lsort -index 0 $srams] west east
 set sram_width [expr {[[[lindex $west 1] getMaster] getWidth] / double($dbu)}]
-set channel 9.0
+set channel 10.0
 
 place_macro -macro_name [lindex $west 0] -location [list $core_west $core_south] -orientation MY
 place_macro -macro_name [lindex $east 0] \
@@ -29,64 +29,6 @@ place_macro -macro_name [lindex $east 0] \
 foreach sram [list $west $east] {
   [lindex $sram 1] setPlacementStatus FIRM
 }
-
-# SRAM neighbourhood
-# Every SRAM pin sits in the channel, and east of it only M6 crosses the east
-# SRAM. The cells that drive the SRAM inputs or take its read data are kept in
-# the channel and in the strip north of the SRAMs, so that the muxed beat, not
-# both banks, crosses to the east.
-proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-proc neighbours {net direction depth} {
-  set found {}
-  if {$depth > 8} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {($direction eq "in" && [$iterm isOutputSignal]) || ($direction eq "out" && [$iterm isInputSignal])} {
-      if {[is_buffer $inst]} {
-        foreach other [$inst getITerms] {
-          if {[$other getNet] ne "NULL" && [$other getSigType] eq "SIGNAL" && [$other getIoType] ne [$iterm getIoType]} {
-            set found [concat $found [neighbours [$other getNet] $direction [expr {$depth + 1}]]]
-          }
-        }
-      } else {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-
-set sram_top [expr {[[[lindex $east 1] getBBox] yMax] / double($dbu)}]
-set channel_west [expr {$core_west + $sram_width}]
-set region [odb::dbRegion_create $block sram_neighbourhood]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {int($channel_west * $dbu)}] [$core yMin] \
-  [expr {int(($channel_west + $channel) * $dbu)}] [$core yMax]
-odb::dbBox_create $region [$core xMin] [expr {int($sram_top * $dbu)}] \
-  [expr {int(($core_west + 2 * $sram_width + $channel) * $dbu)}] [$core yMax]
-set members {}
-foreach sram [list $west $east] {
-  foreach iterm [[lindex $sram 1] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
-      continue
-    }
-    foreach inst [neighbours $net [expr {[$iterm isInputSignal] ? "in" : "out"}] 0] {
-      dict set members [$inst getName] $inst
-    }
-  }
-}
-dict for {name inst} $members {
-  $region addInst $inst
-}
-utl::info FLW 931 "[dict size $members] cells kept next to the SRAMs."
 
 # North pins over the SRAMs
 # The read return comes first, over the west SRAM and the channel, where the

@@ -41,7 +41,7 @@ proc scan_swap {} {
     }
 
     set name [$inst getName]
-    set region [$inst getRegion]
+    set group [$inst getGroup]
     set connections {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -56,8 +56,8 @@ proc scan_swap {} {
       [$scan_inst findITerm $pin] connect $net
     }
     [$scan_inst findITerm SE] connect $enable_net
-    if {$region ne "NULL"} {
-      $region addInst $scan_inst
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
     }
     incr swapped
   }
@@ -250,6 +250,110 @@ proc scan_stitch {domains {sync_pattern ""} {report ""}} {
   dict for {clock flops} $by_clock {
     utl::error FLW 907 "[llength $flops] scan flops on clock $clock belong to no chain."
   }
+
+  if {$report ne ""} {
+    set out [open $report w]
+    puts $out "chain\tposition\tclock\tinstance"
+    puts $out [join $lines "\n"]
+    close $out
+  }
+}
+
+# Stitch the chains again once the clock tree is built. The flops of each
+# leaf clock net are chained next to each other, so that most shift paths
+# run between flops clocked by one buffer and need no hold buffer; the leaf
+# groups follow each other in rows of the core, alternately east and west.
+# domains as for scan_stitch. Buffers left without a load are removed.
+proc scan_restitch {domains {report ""}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {8 * $dbu}]
+
+  set lines {}
+  foreach {clock chains first_port} $domains {
+    set groups {}
+    foreach inst [$block getInsts] {
+      if {[string match SDF* [[$inst getMaster] getName]] && [scan_clock $inst] eq $clock} {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+      }
+    }
+
+    # Leaf groups by centroid, in bands of rows, snaking east and west
+    set ordered_groups {}
+    dict for {leaf members} $groups {
+      set x 0.0
+      set y 0.0
+      foreach inst $members {
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x / double([llength $members])}]
+        set y [expr {$y + $inst_y / double([llength $members])}]
+      }
+      set row [expr {int($y / $band)}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend ordered_groups [list $row $key $members]
+    }
+    set flops {}
+    foreach item [lsort -real -index 1 [lsort -integer -index 0 $ordered_groups]] {
+      lassign $item row key members
+      set placed {}
+      foreach inst $members {
+        lassign [$inst getLocation] inst_x inst_y
+        lappend placed [list $inst [expr {$row % 2 ? -$inst_x : $inst_x}]]
+      }
+      foreach entry [lsort -integer -index 1 $placed] {
+        lappend flops [lindex $entry 0]
+      }
+    }
+
+    set count [llength $flops]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set port [expr {$first_port + $chain}]
+      set previous [port_net "scan_in\[$port\]"]
+      set first [expr {$chain * $count / $chains}]
+      set last [expr {($chain + 1) * $count / $chains - 1}]
+      set length 0
+      foreach inst [lrange $flops $first $last] {
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} {
+          $scan_input disconnect
+        }
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        incr length
+        lappend lines [format "%d\t%d\t%s\t%s" $port $length $clock [$inst getName]]
+      }
+      lassign [scan_out_tie "scan_out\[$port\]"] load tie
+      if {[$load getNet] ne "NULL"} {
+        $load disconnect
+      }
+      $load connect $previous
+      utl::info FLW 908 "Chain $port on $clock stitched again: $length flops."
+    }
+  }
+
+  # Buffers that drove only scan inputs of the first stitching
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set again 1
+      }
+    }
+  }
+  utl::info FLW 909 "$removed buffers without a load removed."
 
   if {$report ne ""} {
     set out [open $report w]

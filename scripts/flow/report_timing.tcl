@@ -1,6 +1,5 @@
-# Timing of a placed or later stage at the slow corner
+# Timing of a placed or later stage: setup at the slow corner, hold at both
 source scripts/flow/load_block.tcl
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set cells 0
@@ -24,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 
 sta::redirect_file_begin $::env(REPORT_FILE)
-puts "Stage $::env(STAGE_ODB), constraints $::env(CHECK_SDC), setup paths at the slow corner"
+puts "Stage $::env(STAGE_ODB), constraints $::env(CHECK_SDC), $parasitics, setup paths at the slow corner"
 puts [format "Standard cells %d (%d sequential), %.1f um2, SLVT %.1f%%" $cells $flops $area [expr {100.0 * $slvt / $cells}]]
 report_design_area
 puts ""
@@ -39,4 +38,10 @@ puts ""
 puts "Worst paths between registers inside the partition"
 report_checks -path_delay max -scenes slow -from [all_registers -clock_pins] -to [all_registers -data_pins] \
   -group_path_count 4 -endpoint_path_count 1 -fields {fanout capacitance slew input_pin} -digits 1
+puts ""
+puts "Worst hold paths"
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay min -scenes $corner -group_path_count 3 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew input_pin} -digits 1
+}
 sta::redirect_file_end

@@ -1,0 +1,60 @@
+# Tapir-FBC top level
+
+# Design
+export PLATFORM         = asap7
+export DESIGN_NAME      = tapir_fbc
+export DESIGN_NICKNAME  = tapir_fbc
+RTL_DIR                ?= rtl
+# The partition is a hardened macro: its RTL stays out, and synthesis takes
+# fbc_dec from its Liberty view as a black box.
+export VERILOG_FILES    = $(filter-out $(RTL_DIR)/fbc_dec%.sv $(RTL_DIR)/fbc_pbuf_ram.sv, \
+                            $(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SDC_FILE         = constraints/tapir_fbc.flow.sdc
+export FLOW_SDC_FILE    = constraints/tapir_fbc.flow.sdc
+
+# Layer decoder partition views
+FBC_DEC_VIEWS          ?= $(WORK_HOME)/fbc_dec/views
+export ADDITIONAL_LEFS  = $(FBC_DEC_VIEWS)/fbc_dec.lef
+export ADDITIONAL_LIBS  = $(FBC_DEC_VIEWS)/fbc_dec_slow.lib
+export ADDITIONAL_GDS   = $(FBC_DEC_VIEWS)/fbc_dec.gds
+
+# Libraries and corners
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(FBC_DEC_VIEWS)/fbc_dec_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(FBC_DEC_VIEWS)/fbc_dec_fast.lib
+export LAYER_PARASITICS_FILE = flow/tapir_fbc/rc.tcl
+
+# Synthesis
+export CORNER           = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS       = -noabc
+export ADDER_MAP_FILE   =
+# Logic behind the ports has about half the cycle, since the outside takes
+# 375 to 470 ps, and ABC does not see port delays: it maps for 450 ps.
+export ABC_CLOCK_PERIOD_IN_PS = 450
+
+# Floorplan
+export PRE_FLOORPLAN_TCL  = flow/tapir_fbc/outline.tcl
+export FOOTPRINT_TCL      = flow/tapir_fbc/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/tapir_fbc/scan_swap.tcl
+export PDN_TCL            = flow/tapir_fbc/pdn.tcl
+export MACRO_PLACE_HALO   = 1.0 1.0
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.0
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+# Placement
+export PLACE_DENSITY      = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/tapir_fbc/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/lib/supply.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL       = flow/tapir_fbc/clock.tcl
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Reports
+export SKIP_REPORT_METRICS = 1

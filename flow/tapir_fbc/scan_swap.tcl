@@ -1,0 +1,6 @@
+# Scan flops in place of plain flops; the reset synchronizers keep their
+# asynchronous flops, which have no scan twin
+source flow/lib/scan.tcl
+scan_swap
+
+source flow/tapir_fbc/strips.tcl

@@ -1,0 +1,48 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with the sign-off's 28 ps setup uncertainty and 5% derates; placement rows use ideal clocks. Cell counts and area are standard cells without fill, taps and SRAMs unless a row says otherwise. A record of each run is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - dec-1
+     - fbc_dec
+     - synthesis, ``HDR_SLOTS`` 8 and 6
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 31,060 and 30,647 cells with SRAMs
+     - fbc_dec_01_trial_synthesis.rst
+   * - dec-2
+     - fbc_dec
+     - placement, ``HDR_SLOTS`` 6, 225.072 x 66.42 um
+     - −13.1
+     - −13.1
+     - −1.4
+     - not routed
+     - —
+     - 29,627 cells, 4,300.9 um2, 52%
+     - fbc_dec_02_first_placement.rst
+   * - top-1
+     - tapir_fbc
+     - placement, die 503.226 x 355.32 um (1.42:1), partition views from dec-2
+     - −314.4
+     - −5,903.8
+     - 2.1
+     - not routed
+     - —
+     - 32,923 cells, 5,499.7 um2
+     - tapir_fbc_01_first_placement.rst

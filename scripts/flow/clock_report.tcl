@@ -1,0 +1,84 @@
+# Clock tree figures of a block at the slow and fast corners: insertion
+# delay and skew over the registers, and the SRAM and clock gate pins
+# against the registers' mean
+source scripts/flow/load_block.tcl
+
+# Early and late arrival of the rising clock edge at a pin, in ps, for one scene
+proc rise_arrival {pin scene} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> path_scene] && $path_scene eq $scene} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set macro_pins {}
+set gate_pins {}
+set register_pins {}
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  if {[get_name [[$pin instance] cell]] in $macro_masters} {
+    lappend macro_pins $pin
+  } else {
+    lappend register_pins $pin
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_pins [get_pins [$inst getName]/CLK]
+  }
+}
+
+sta::redirect_file_begin $::env(REPORT_FILE)
+puts "Clock tree of $::env(STAGE_ODB), $parasitics, latencies in ps"
+sta::worst_slack_cmd max
+foreach scene {slow fast} {
+  set early {}
+  set late {}
+  foreach pin $register_pins {
+    set window [rise_arrival $pin $scene]
+    if {[llength $window]} {
+      lappend early [lindex $window 0]
+      lappend late [lindex $window 1]
+    }
+  }
+  set registers_mean [expr {([mean $early] + [mean $late]) / 2}]
+  puts ""
+  puts [format "%s: %d registers, insertion delay min %.1f mean %.1f max %.1f, spread %.1f" $scene \
+    [llength $late] [tcl::mathfunc::min {*}$early] $registers_mean [tcl::mathfunc::max {*}$late] \
+    [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
+  foreach {label pins} [list SRAM $macro_pins "clock gate" $gate_pins] {
+    foreach pin $pins {
+      lassign [rise_arrival $pin $scene] pin_early pin_late
+      if {$pin_early eq ""} {
+        puts [format "%s: %s %s has no propagated clock" $scene $label [get_full_name $pin]]
+        continue
+      }
+      puts [format "%s: %s %s at %.1f, %+.1f from the register mean" $scene $label [get_full_name $pin] \
+        $pin_late [expr {$pin_late - $registers_mean}]]
+    }
+  }
+  report_clock_skew -setup -scenes $scene -digits 1
+  report_clock_skew -hold -scenes $scene -digits 1
+}
+sta::redirect_file_end
