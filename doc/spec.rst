@@ -165,6 +165,18 @@ The partition is placed R0 in every slot. Its two SRAMs sit at its west end, the
 
 The top has two columns of four partitions with channels of at most 12 um between them. A north strip of 26 um holds the AXI slices, the read arbiter and the head of the return distribution. An east strip of 40 um holds the link slices and the writeback encoder, and a south strip of 28 um the register port and block, the reset control and the keep-out. The return data runs in one trunk per column on M7 over the partitions' west ends and drops to the pins in each channel, with repeaters in the channels. The west column's links run out into the center channel, then east through the channel below each partition. The top routes signals on M1 to M7. Its M7 straps join the partitions' M6 and the M8 and M9 mesh, which carries only power.
 
+Sizes from the first placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis gave the partition 30,647 cells with ``HDR_SLOTS`` = 6, about 4,300 um2 of standard cells after placement, and the two SRAMs take 3,112 um2. At 52% utilization the partition's core is about 14,350 um2. A partition of the plan's 60 um height would then be about 255 um wide, and the top 1.7 times as wide as it is tall. So the partition is 66.42 um high (238 rows with a 1.08 um margin), and its width follows from its area: 225.072 um in run dec-2.
+
+The top then measures about
+
+    width  = 2 x 225.072 + 12 (center channel) + 40 (east strip) + 1.08 (west margin) = 503.2 um
+    height = 26 (north) + 4 x 66.42 + 3 x 12 (channels) + 28 (south) = 355.7 um
+
+and the floorplan script, which puts the strips and channels on the row and track grids, gives a die of 503.226 x 355.32 um, 1.42 to 1 and 178,806 um2 (run top-1). These figures follow the partition's size until RTL freeze fixes the outline.
+
 Top pins: ``axi_``, ``clk_core`` and ``rst_core_n`` on the north edge on M5 and M7; ``pix_`` and ``wb_`` on the east edge on M4 and M6, layer 0 at the north; ``reg_``, ``clk_reg`` and ``rst_reg_n`` on the south edge east of the keep-out; test ports on the west edge.
 
 Revision B narrows the die by 5% of its width from the east, for the compositor's HDR stage. Every partition keeps its place and its GDS, and only the east strip shrinks. North and south pins therefore lie in the west 95% of the width from revision A on, and the east pins keep their order and layer while moving with the edge. A script compares the two revisions' pin lists.

@@ -46,3 +46,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - —
      - 32,923 cells, 5,499.7 um2
      - tapir_fbc_01_first_placement.rst
+   * - top-2
+     - tapir_fbc
+     - placement after the writeback-slice fix
+     - −190.1
+     - −12,928.6
+     - 9.6
+     - not routed
+     - —
+     - 43,775 cells, 6,554.3 um2
+     - tapir_fbc_02_placement_after_slice_fix.rst

@@ -26,7 +26,7 @@ The figures come from the runs named in the last column and in runs/README.rst, 
 | Partition placed setup WNS at SS | within 47 ps of met | −13.1 ps | run dec-2 |
 | Partition utilization | 52% | 52.1% | run dec-2, `check_targets` |
 | SLVT share | at most 35% | 7.1% (partition, placed) | run dec-2, `scripts/vt/run` |
-| Top placed setup WNS at SS | within 47 ps of met | −314.4 ps, on the RTL before the writeback-slice fix; not placed again since | run top-1 |
+| Top placed setup WNS at SS | within 47 ps of met | −190.1 ps (encoder counters and row compare; −314.4 ps before the writeback-slice fix) | runs top-2, top-1 |
 | Setup and hold at SS and FF, routed | 0 ps | not run | |
 | Static IR drop | 1% partition, 2% top | not run | |
 | DRC, LVS, antennas | clean | not run | |
