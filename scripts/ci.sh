@@ -45,9 +45,9 @@ function_checks() {
 }
 
 # Function checks of both levels run beside the partition flow
-function_checks fbc_dec > "$out/function_fbc_dec.log" 2>&1 &
+function_checks fbc_dec > "$out/background_fbc_dec.log" 2>&1 &
 dec_pid=$!
-function_checks tapir_fbc > "$out/function_tapir_fbc.log" 2>&1 &
+function_checks tapir_fbc > "$out/background_tapir_fbc.log" 2>&1 &
 top_pid=$!
 
 step flow_fbc_dec make --no-print-directory NUM_CORES=2 ci-flow
@@ -66,7 +66,7 @@ step function_fbc_dec wait $dec_pid
 step function_tapir_fbc wait $top_pid
 
 for level in fbc_dec tapir_fbc; do
-  grep -h "^PASS\|^FAIL\|^figures\|note: survivor\|^SIGNOFF" "$out/function_$level.log" | sed "s/^/$level: /"
+  grep -h "^PASS\|^FAIL\|^ERROR\|^figures\|note: survivor\|^SIGNOFF" "$out/$level.function.txt" | sed "s/^/$level: /"
 done
 
 echo "ci: ${passed} passed, ${failed} failed"

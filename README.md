@@ -17,7 +17,7 @@ The figures come from the runs named in the last column and in runs/README.rst, 
 | Decode rate, worst layer | 64.0 cycles per superblock | 64.00 | signoff bench, `test=workload` |
 | Writeback rate | 64.0 cycles per superblock | 64.00 | signoff bench, `test=workload` |
 | Decode latency | 12 cycles | 10 | signoff bench, `fbc_dec:test=latency` |
-| Raw layer rate | bound 107.7 cycles, bench limit 112 | 103.31 (top), 102.0 (partition) | signoff bench, `test=raw` |
+| Raw layer rate | bound 107.7 cycles, bench limit 112 | 103.25 (top), 102.0 (partition) | signoff bench, `test=raw` |
 | Superblocks ending on a beat edge | 64 cycles | 64.00 | signoff bench, `fbc_dec:test=boundary` |
 | Coverage, lines and branches | 90% | pass at both levels | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | partition 30 and 19, top 30 and 18 | signoff mutants |
