@@ -56,3 +56,23 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - —
      - 43,775 cells, 6,554.3 um2
      - tapir_fbc_02_placement_after_slice_fix.rst
+   * - dec-3
+     - fbc_dec
+     - global route trial of the placed partition, 9 um channel
+     - —
+     - —
+     - —
+     - 169
+     - —
+     - —
+     - fbc_dec_03_channel.rst
+   * - dec-4
+     - fbc_dec
+     - global route trial after placing the SRAM interface at its pins, 10 um channel
+     - —
+     - —
+     - —
+     - 1
+     - —
+     - —
+     - fbc_dec_04_channel_fix.rst
