@@ -33,7 +33,7 @@ The figures come from the runs named in the last column and in runs/README.rst, 
 
 ## Status
 
-Closed: the specification and interface, the reference model, the full RTL of both levels, both benches with the throughput, latency, error, reset and stall runs, and placement of both levels. Open: the clock trees, routing, GDS, partition views from a routed database and the whole sign-off at both levels, the power grid's IR drop, revision B, and the hand-off views. signoff/pending is empty because no whole sign-off run has been made yet; the CI runs only the function checks and the early sign-off.
+Closed: the specification and interface, the reference model, the full RTL of both levels, both benches with the throughput, latency, error, reset and stall runs, and placement of both levels (the top still misses its placed setup goal by 143 ps). Open: the clock trees, routing, GDS, partition views from a routed database and the whole sign-off at both levels, the power grid's IR drop, revision B, and the hand-off views. signoff/pending is empty because no whole sign-off run has been made yet; the CI runs only the function checks and the early sign-off.
 
 
 ## Layout of the repository
