@@ -74,11 +74,15 @@ Both corners are timed in both modes, ``func`` and ``shift``, in four sessions. 
 - a missing input file
 - an instance without a Liberty cell or module
 - a driver with a load whose net is not annotated, at either level
-- a missing clock, a register without a clock in functional mode, or an error in sta
+- a missing clock, a register that no rising clock edge reaches, or an error in sta
+
+Before the top is routed, a development run takes the placed top's netlist (``make flat-development-netlist``) with no top SPEF and ``FLAT_DEVELOPMENT=1``, which lets the top's nets go unannotated. Every report and the summary say so. The same target writes a SPEF of the placement estimate, with which the top is annotated as well.
 
 ``make clock-skew`` gives the clock insertion delay at both corners in functional mode. For the top it lists the top's own registers, each copy's registers as reached from the top's clock port, and each copy's mean against the top's mean. For the partition alone it lists its registers from its own clock pin. It fails on a missing clock or a register that no clock reaches. ``make flat-timing-bad`` and ``make clock-skew-bad`` run the checks on the damaged inputs in ``tests/cases/flat_bad`` (a shift clock at a tenth of its period, a copy's SPEF missing or empty, the partition's netlist left out, and the partition's clock on the wrong pin), and pass only when each fails for its own reason.
 
-Flat timing does not cover the following. OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so in ``shift`` the registers behind the clock gates go untimed here (the report counts them), while sign-off times them. The SRAMs are timed from their typical view at both corners, with the derates of the constraints. Slew, capacitance, fanout and pulse width are left to sign-off.
+OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. With ``scan_en`` held at the port in ``shift``, 40,707 of the flat design's register clock pins had no rising edge in a development run on the placed top, and their paths went untimed. In ``shift`` the flat run therefore holds ``scan_en`` at 1 on the scan flip-flops' enables instead of the port, which leaves the gates' enables free and times the paths that reach them as well.
+
+Flat timing does not cover the following. The SRAMs are timed from their typical view at both corners, with the derates of the constraints. Slew, capacitance, fanout and pulse width are left to sign-off.
 
 Revision B
 ----------

@@ -2,34 +2,9 @@
 # copy, from the top's clock ports, at one corner
 source scripts/flat/load.tcl
 
-# Early and late rising-edge arrival at a clock pin, in ps, for each clock
-proc arrivals {pin} {
-  set found {}
-  set vertex [lindex [$pin vertices] 0]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} {
-        continue
-      }
-      set time [sta::time_sta_ui [$path arrival]]
-      if {![dict exists $found $clock $side]} {
-        dict set found $clock $side $time
-      } else {
-        dict set found $clock $side [tcl::mathfunc::$side $time [dict get $found $clock $side]]
-      }
-    }
-    $paths finish
-  }
-  return $found
-}
-
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
-
-sta::worst_slack_cmd max
 
 # Registers and SRAMs by level
 set groups {}
@@ -50,7 +25,7 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   dict for {clock sides} $times {
-    dict lappend groups $clock $owner $sides
+    dict lappend groups [list $clock $owner] $sides
   }
 }
 foreach name [lrange $unclocked 0 19] {
@@ -63,11 +38,16 @@ if {[llength $unclocked]} {
 note ""
 note "Insertion delay of the rising edge in ps; skew is the latest late arrival less the earliest early one"
 foreach clock $::env(FLAT_CLOCKS) {
-  if {![dict exists $groups $clock]} {
+  set levels {}
+  dict for {key pins} $groups {
+    if {[lindex $key 0] eq $clock} {
+      dict set levels [lindex $key 1] $pins
+    }
+  }
+  if {![dict size $levels]} {
     fail "clock $clock reaches no register"
     continue
   }
-  set levels [dict get $groups $clock]
   note ""
   note [format "%-8s %-22s %9s %8s %8s %8s %8s %12s" clock level registers min mean max skew "to $design"]
   set reference ""
@@ -96,16 +76,13 @@ foreach clock $::env(FLAT_CLOCKS) {
   }
 }
 
-foreach clock $::env(FLAT_CLOCKS) {
-  if {[get_clocks -quiet $clock] eq ""} {
-    continue
-  }
-  section "Clock skew of $clock, setup" {
-    report_clock_skew -setup -clock $clock -digits 1
-  }
-  section "Clock skew of $clock, hold" {
-    report_clock_skew -hold -clock $clock -digits 1
-  }
+# report_clock_skew -clocks fails in this OpenSTA (it reads an unset
+# variable), so every clock is reported at once.
+section "Clock skew, setup" {
+  report_clock_skew -setup -digits 1
+}
+section "Clock skew, hold" {
+  report_clock_skew -hold -digits 1
 }
 
 if {[llength $failures]} {

@@ -30,6 +30,36 @@ proc section {title script} {
   flush $::report
 }
 
+# Early and late rising-edge arrival at a clock pin, in ps, for each clock
+proc arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} {
+        continue
+      }
+      set time [sta::time_sta_ui [$path arrival]]
+      if {![dict exists $found $clock $side]} {
+        dict set found $clock $side $time
+      } else {
+        dict set found $clock $side [tcl::mathfunc::$side $time [dict get $found $clock $side]]
+      }
+    }
+    $paths finish
+  }
+  dict for {clock sides} $found {
+    foreach side {min max} other {max min} {
+      if {![dict exists $sides $side]} {
+        dict set found $clock $side [dict get $sides $other]
+      }
+    }
+  }
+  return $found
+}
+
 proc ps {seconds} {
   return [format %.1f [sta::time_sta_ui $seconds]]
 }
@@ -46,8 +76,11 @@ if {$development} {
 
 # Inputs
 set spef $::env(FLAT_SPEF)
+if {$spef eq "" && !$development} {
+  stop "no SPEF for $design, whose nets would go unannotated (FLAT_DEVELOPMENT=1 allows that)"
+}
 set inputs [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_SDC) [dict values $copies]]
-if {$spef ne "" || !$development} {
+if {$spef ne ""} {
   lappend inputs $spef
 }
 foreach path $inputs {
@@ -170,8 +203,26 @@ if {[llength $failures]} {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# A clock gate whose test enable is held at 1 passes no rising edge in
+# OpenSTA, which would leave the registers behind every gate untimed in shift.
+# The shift state is set on the scan flops' enables instead of the port, so
+# the gates see a free enable and pass the clock.
+if {$mode eq "shift"} {
+  set scan_enables {}
+  foreach register [all_registers -cells] {
+    if {[string match SDF* [get_property $register ref_name]]} {
+      lappend scan_enables [$register find_pin SE]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  note "shift: scan_en held at 1 on [llength $scan_enables] scan flop enables, not at the port"
+}
+
 foreach clock $::env(FLAT_CLOCKS) {
   if {[get_clocks -quiet $clock] eq ""} {
     fail "missing clock $clock"
   }
 }
+sta::worst_slack_cmd max

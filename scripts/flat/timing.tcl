@@ -18,17 +18,16 @@ foreach {check side} {setup max hold min} {
   }
 }
 
-# OpenSTA passes no rising edge through a clock gate whose test enable is
-# held at 1, so in shift the registers behind the gates go untimed here.
+# A register that no rising clock edge reaches is untimed
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin clocks] eq ""} {
+  if {![dict size [arrivals $pin]]} {
     incr unclocked
   }
 }
 note "RESULT unclocked_registers $unclocked"
-if {$unclocked && $mode ne "shift"} {
-  fail "$unclocked register clock pins without a clock"
+if {$unclocked} {
+  fail "$unclocked register clock pins without a rising clock edge"
 }
 
 section "Worst setup endpoints" {
