@@ -13,7 +13,7 @@ model = ["tb/fakeram7_64x256.sv"]
 [[macro]]
 name = "fbc_dec"
 lef = "build/flow/fbc_dec/views/fbc_dec.lef"
-gds = "build/flow/fbc_dec/results/6_final.gds"
+gds = "build/flow/fbc_dec/views/fbc_dec.gds"
 lib = { slow = "build/flow/fbc_dec/views/fbc_dec_slow.lib", fast = "build/flow/fbc_dec/views/fbc_dec_fast.lib", typical = "build/flow/fbc_dec/views/fbc_dec_typical.lib" }
 
 [[mode]]

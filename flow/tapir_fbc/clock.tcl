@@ -196,6 +196,41 @@ foreach port {32 33 34 35} {
     utl::error FLW 976 "Chain $port ends on the synchronizer stage [[$driver getInst] getName]."
   }
 }
+
+# Buffers at the top's own scan outputs
+# The chains take over the scan outputs from their tie cells after the ports
+# were buffered, so the last flop would drive its port itself; in the
+# partition that left four scan outputs without the port buffer that every
+# other output has (sign-off of run fbc_dec on 6_final). Each of these ports
+# gets a buffer of the kind that the other outputs have, at the port.
+set port_buffer ""
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [string match scan_out* [$port getName]]} {
+    continue
+  }
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set port_buffer [[[$driver getInst] getMaster] getName]
+    break
+  }
+}
+if {$port_buffer eq ""} {
+  utl::error FLW 977 "No buffered output port to take the buffer kind from."
+}
+foreach port {32 33 34 35} {
+  set bterm [$block findBTerm "scan_out\[$port\]"]
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {[$box xCenter] / double([$block getDbUnitsPerMicron])}] \
+                     [expr {[$box yCenter] / double([$block getDbUnitsPerMicron])}]]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location \
+    -buffer_name scan_out_buffer_$port -net_name scan_out_net_$port
+  utl::info FLW 978 "scan_out\[$port\] buffered with $port_buffer."
+}
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement -max_displacement {27 45}

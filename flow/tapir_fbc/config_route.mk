@@ -12,3 +12,8 @@ export PRE_CTS_TCL = flow/tapir_fbc/clock_pre.tcl
 # Sign-off times shift hold with 8 ps of uncertainty on top of the derates,
 # so 5 ps is kept here.
 export HOLD_SLACK_MARGIN = 5
+
+# Global routing: M7 stays open over the partitions (grt_layers.tcl)
+export PRE_GLOBAL_ROUTE_TCL  = flow/tapir_fbc/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/tapir_fbc/grt_layers_after.tcl
+export PRE_DETAIL_ROUTE_TCL  = flow/tapir_fbc/grt_layers_after.tcl

@@ -124,3 +124,8 @@ for {set row 0} {$row < 4} {incr row} {
 }
 
 check_pins_placed
+
+# Strips as placement regions (TOP_STRIPS = 0 leaves them out)
+if {![info exists ::env(TOP_STRIPS)] || $::env(TOP_STRIPS)} {
+  source flow/tapir_fbc/strips.tcl
+}

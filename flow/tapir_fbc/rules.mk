@@ -36,7 +36,7 @@ tapir_fbc-synth: $(TOP_PARTITION)
 	  -- $(call orfs,tapir_fbc) do-yosys-canonicalize do-yosys do-1_synth
 	@$(call publish,tapir_fbc,1_2_yosys.v,1_synth.v)
 
-TOP_FLOORPLAN_TCL = $(addprefix flow/tapir_fbc/,outline.tcl plan.tcl floorplan.tcl scan_swap.tcl pdn.tcl rc.tcl)
+TOP_FLOORPLAN_TCL = $(addprefix flow/tapir_fbc/,outline.tcl plan.tcl floorplan.tcl strips.tcl scan_swap.tcl pdn.tcl rc.tcl)
 
 tapir_fbc-floorplan: tapir_fbc-synth
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.floorplan $(call results,tapir_fbc)/2_floorplan.odb \
@@ -73,7 +73,7 @@ tapir_fbc-cts: tapir_fbc-place-stage
 
 tapir_fbc-grt: tapir_fbc-cts
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.grt $(call results,tapir_fbc)/5_1_grt.odb \
-	  -- $(STAMPS)/tapir_fbc.cts flow/tapir_fbc/config_route.mk \
+	  -- $(STAMPS)/tapir_fbc.cts flow/tapir_fbc/config_route.mk flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl \
 	  -- $(orfs_top_route) do-5_1_grt
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=5_1_grt
 
