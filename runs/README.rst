@@ -136,3 +136,23 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 0 at the router; sign-off DRC passed
      - 33,004 cells, 4,750.9 um2
      - fbc_dec_08_eco.rst
+   * - dec-9
+     - fbc_dec
+     - second ECO trial, slew repaired on global-route estimates; not kept
+     - −20.9 (sign-off)
+     - −41.7
+     - +7.19 (flow report)
+     - —
+     - 0 at the router; sign-off DRC passed
+     - 38 slew pins over 320 ps, worst 377.4 ps
+     - fbc_dec_09_eco_slew.rst
+   * - top-5
+     - tapir_fbc
+     - global route diagnosed (M7 closed over the partitions); strips as placement regions; clock tree (build/t5c)
+     - −202.7 (tree)
+     - −4,947.4
+     - −11.8
+     - 2,117 after 5 rounds (t5c)
+     - —
+     - 42,763 cells, 7,114.9 um2 after the tree
+     - tapir_fbc_05_global_route.rst

@@ -47,10 +47,15 @@ export MAX_ROUTING_LAYER  = M7
 
 # Placement
 export PLACE_DENSITY      = 0.55
+# Timing-driven placement rebuffers nets without regard to the strips'
+# regions, and stopped on a port buffer's net (RSZ-2008, build/t5c): the
+# placement's own repair follows instead.
+export GPL_TIMING_DRIVEN  = 0
 export POST_GLOBAL_PLACE_TCL = flow/tapir_fbc/scan_stitch.tcl
 # Repair puts some buffers of the long nets over a partition, up to 34 um
 # from the nearest row, beyond the placer's default reach of 100 rows.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {27 45}
+export PRE_DETAIL_PLACE_TCL  = flow/tapir_fbc/strips_release.tcl
 export POST_DETAIL_PLACE_TCL = flow/tapir_fbc/place_repair.tcl
 
 # Clock tree

@@ -61,10 +61,16 @@ proc current_plan {} {
 # window per period keeps pins clear of all three. M8 and M9 center VDD on
 # x, y = 5 + 10k um and VSS on 10k um, so that each bump (VDD at 25 + 50i,
 # VSS at 50 + 50i) has a strap of its own net under its center.
+# M7 is the top's only signal layer over the partitions, where the return
+# trunks and the partitions' buses run down to the pins at their west ends.
+# With straps of 0.544 um the global route kept one track short in each
+# strap's column there (about 1,700 overflows after 15 rounds, build/t5b);
+# the straps are 0.288 um, as on M6. They only carry current between the M8
+# crossings, 10 um apart, and down to the partitions' M6 pins.
 proc grid_plan {} {
   return [dict create \
     offset 2.0 pitch 8.64 \
-    M5 {0.12 0.072} M6 {0.288 0.096} M7 {0.544 0.5} \
+    M5 {0.12 0.072} M6 {0.288 0.096} M7 {0.288 0.5} \
     mesh_width 1.6 mesh_spacing 3.4 mesh_pitch 10.0 mesh_vdd 5.0]
 }
 

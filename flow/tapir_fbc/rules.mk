@@ -49,7 +49,7 @@ tapir_fbc-place: tapir_fbc-place-stage
 tapir_fbc-place-stage: tapir_fbc-floorplan
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.place $(call results,tapir_fbc)/3_place.odb \
 	  -- $(STAMPS)/tapir_fbc.floorplan $(LIB_TCL) flow/tapir_fbc/scan_stitch.tcl \
-	     flow/tapir_fbc/place_repair.tcl \
+	     flow/tapir_fbc/place_repair.tcl flow/tapir_fbc/strips_release.tcl \
 	  -- $(call orfs_run,tapir_fbc,flow/lib/run_place.tcl,3_place)
 	@$(call publish,tapir_fbc,3_place.odb,3_place.odb)
 

@@ -9,6 +9,12 @@
 # gate through a long wire, which missed setup by up to 124.6 ps after the
 # clock tree (build/h1top, 4_cts_timing.rpt, pix_ready[6]).
 #
+# The register block stays free of the strips: its configuration bus goes to
+# all eight partitions in one cycle, and from the south strip it missed
+# setup at the north row by 117.5 ps after placement (build/t5c,
+# u_reg_block.cfg_wdata[1] to u_dec0); placed freely it sits near the
+# middle of the die.
+#
 # Each unit's registers keep their module path in the flat netlist; its
 # logic cells do not. A logic cell joins a unit when most of the cells that
 # share its nets (nets of up to 16 pins) belong to that unit, repeated until
@@ -26,7 +32,6 @@ proc strip_unit {name} {
     u_return.*       north
     u_write.*        north
     u_reg_front.*    south
-    u_reg_block.*    south
     u_reset.*        south
   } {
     if {[string match $pattern $name]} {
@@ -130,11 +135,12 @@ dict for {unit box} $boxes {
   set region [odb::dbRegion_create $block strip_$unit]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
-  dict set regions $unit $region
+  # The placers take a region's cells from its group
+  dict set groups $unit [odb::dbGroup_create $region strip_$unit]
   dict set counts $unit 0
 }
 dict for {inst unit} $strip_label {
-  [dict get $regions $unit] addInst $inst
+  [dict get $groups $unit] addInst $inst
   dict incr counts $unit
 }
 dict for {unit count} $counts {

@@ -2,9 +2,9 @@
 
 Tapir-FBC is the lossless framebuffer compression codec of a mobile application processor's display path, in ASAP7 at 1066.7 MHz. It decodes eight compressed display layers for the compositor and encodes one writeback surface, through one 256-bit AXI4 master. It is built as eight copies of one hardened layer decoder partition (`fbc_dec`) and a top level (`tapir_fbc`) with the AXI master, the read arbiter and return distribution, the writeback encoder, the link slices and a register port.
 
-![Top level after placement: eight partitions in two columns, north, east and south strips, keep-out at the southwest corner](runs/img/tapir_fbc_03_place.png)
+![Top level after placement: eight partitions in two columns, north, east and south strips, keep-out at the southwest corner](runs/img/tapir_fbc_05_place.png)
 
-Top level after placement (run top-3): the eight `fbc_dec` partitions in two columns of four, the north strip for the AXI master, the east strip for the link slices and the writeback encoder, and the south strip with the register port and the keep-out at the southwest corner.
+Top level after placement (run top-5, build/t5c): the eight `fbc_dec` partitions in two columns of four, the north strip for the AXI master, the east strip for the link slices and the writeback encoder, and the south strip with the register port and the keep-out at the southwest corner; the strips are placement regions, and the register block is left free.
 
 The design is **not signed off**. The partition is routed to GDS and through an ECO round, and its whole sign-off fails only data slew (22 pins); the top has been taken through its clock tree only. signoff/pending lists every open item with its figure.
 
@@ -31,8 +31,8 @@ The figures come from the runs named in the last column (records in runs/), on t
 | Partition routed hold, FF | 0 ps | +8.8 ps | sign-off, run dec-8 |
 | Partition static IR drop | 1.0% | 0.30% VDD, 0.47% VSS (1.12% VDD before the ECO) | sign-off, run dec-8 |
 | Partition DRC, LVS, equivalence | clean | pass | sign-off, runs dec-7 and dec-8 |
-| Partition data slew | 320 ps | 22 pins over, worst 601 ps (212 before the ECO) | sign-off, run dec-8 |
-| Top setup and hold after the clock tree | 0 ps | −110.9 ps, −3.5 ps (estimates) | run top-4 |
+| Partition data slew | 320 ps | 22 pins over, worst 601 ps (212 before the ECO); a second ECO trial gave 38 pins, worst 377 ps, and a 20.9 ps setup miss, and was not kept | sign-off, runs dec-8 and dec-9 |
+| Top setup and hold after the clock tree | 0 ps | −202.7 ps, −11.8 ps (estimates); every setup miss but one is on the register block's buses to the partitions | run top-5 (build/t5c) |
 | Top routed timing, IR, DRC, LVS | as above, top IR 2.0% | not run | |
 | Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 (clock tree database) | `make scan-shift-*`, integration notes |
 | Flat timing across the hierarchy | 0 ps | not run on a routed top | |
@@ -41,7 +41,7 @@ The figures come from the runs named in the last column (records in runs/), on t
 
 Closed: the specification and interface, the reference model, the full RTL of both levels, both benches, placement of both levels within the placed setup goal, the partition's clock tree, route and GDS, and the project's own checks (floorplan and scan targets at both levels, IR share, scan shift simulation, SLVT share, four-state reset check), each seen to fail on a damaged input. The flat timing and clock report scripts are in place, and an earlier version of the flat check rejected a copy without parasitics; the version of this commit has not been run.
 
-Open: the partition's data slew (22 pins over 320 ps in sign-off, which the flow's repair does not see); the top's route, GDS and whole sign-off; the top's input ports that reach clock-gate enables (−110.9 ps after the clock tree); flat timing on the routed hierarchy; RTL freeze, which waits for the top's routed results; revision B and the hand-off views.
+Open: the partition's data slew (22 pins over 320 ps in sign-off, behind repair buffers whose wires detour round an SRAM; run dec-9 tried an ECO and was not kept); the top's route, GDS and whole sign-off (run top-5 found why global routing did not converge, and the top is being routed on that fix); the register block's buses to the eight partitions, which miss setup by up to 202.7 ps after the clock tree and call for a register stage per column, an RTL change; RTL freeze, which waits for that change; flat timing on the routed hierarchy; revision B and the hand-off views.
 
 ## Layout of the repository
 
