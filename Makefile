@@ -128,7 +128,7 @@ fbc_dec-eco: fbc_dec-final
 	  -- $(STAMPS)/fbc_dec.final flow/fbc_dec/eco.tcl flow/fbc_dec/config.mk flow/fbc_dec/config_route.mk \
 	     flow/lib/rc.tcl $(FBC_DEC_SDCS_USED) \
 	  -- $(MAKE) --no-print-directory fbc_dec-eco-stage
-	@for file in odb gds v def spef sdc; do \
+	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
 	  cp -p $(FBC_DEC_ECO_RESULTS)/6_final.$$file $(BUILD)/fbc_dec/results/7_eco.$$file || exit 1; \
 	done
 	@$(MAKE) --no-print-directory fbc_dec-reports STAGE=6_final VARIANT=eco REPORT_STEM=7_eco
@@ -154,7 +154,7 @@ fbc_dec-views: fbc_dec-eco
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.views $(FBC_DEC_VIEW_DIR)/fbc_dec.lef \
 	  -- $(STAMPS)/fbc_dec.eco scripts/flow/write_views.tcl constraints/fbc_dec.views.sdc $(FBC_DEC_SDCS_USED) \
 	  -- $(MAKE) --no-print-directory fbc_dec-view-files
-	@cp -p $(BUILD)/fbc_dec/results/7_eco.gds $(FBC_DEC_VIEW_DIR)/fbc_dec.gds
+	@[ -n "$$STAMP_DRY" ] || cp -p $(BUILD)/fbc_dec/results/7_eco.gds $(FBC_DEC_VIEW_DIR)/fbc_dec.gds
 
 fbc_dec-view-files:
 	@mkdir -p $(FBC_DEC_VIEW_DIR)

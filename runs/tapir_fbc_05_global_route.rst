@@ -107,3 +107,21 @@ straps were narrowed to 0.288 um (``flow/tapir_fbc/plan.tcl``), which left
 2,117 after five rounds in ``build/t5c``, 1,161 of them at x 25 to 50 um:
 the pins of ``rt_``, ``cfg_`` and ``rq_`` lie in the west 73 um of each
 partition, and the trunks and the buses of the rows below share M7 there.
+
+The routed top of ``build/t5c`` (``make BUILD=build/t5c TOP_PARTITION=
+NUM_CORES=8 tapir_fbc-final``) stopped global routing after ten rounds, as
+``config_route.mk`` now asks, and handed this to the detailed router
+(``5_1_grt.tmp.log``)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1573001        433428           27.55%             2 /  0 / 79
+   M3             2059983        420973           20.44%             1 /  2 / 16
+   M4             1550524        341281           22.01%             1 /  0 / 85
+   M5             1525314        236209           15.49%             1 /  0 /  5
+   M6             1001238        147236           14.71%             2 /  0 / 373
+   M7             1932331        312902           16.19%             1 /  0 / 21
+   M8                   0             0            0.00%             0 /  0 /  0
+   Total          9642391       1892029           19.62%             8 /  2 / 579
+
+The run was still repairing at global route when this record was written;
+its detailed route, GDS and sign-off are not part of this record.

@@ -6,7 +6,7 @@ Tapir-FBC is the lossless framebuffer compression codec of a mobile application 
 
 Top level after placement (run top-5, build/t5c): the eight `fbc_dec` partitions in two columns of four, the north strip for the AXI master, the east strip for the link slices and the writeback encoder, and the south strip with the register port and the keep-out at the southwest corner; the strips are placement regions, and the register block is left free.
 
-The design is **not signed off**. The partition is routed to GDS and through an ECO round, and its whole sign-off fails only data slew (22 pins); the top has been taken through its clock tree only. signoff/pending lists every open item with its figure.
+The design is **not signed off**. The partition is routed to GDS and through an ECO round, and its whole sign-off fails only data slew (22 pins at SS); the top has been taken through global routing only. signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ The figures come from the runs named in the last column (records in runs/), on t
 
 Closed: the specification and interface, the reference model, the full RTL of both levels, both benches, placement of both levels within the placed setup goal, the partition's clock tree, route and GDS, and the project's own checks (floorplan and scan targets at both levels, IR share, scan shift simulation, SLVT share, four-state reset check), each seen to fail on a damaged input. The flat timing and clock report scripts are in place, and an earlier version of the flat check rejected a copy without parasitics; the version of this commit has not been run.
 
-Open: the partition's data slew (22 pins over 320 ps in sign-off, behind repair buffers whose wires detour round an SRAM; run dec-9 tried an ECO and was not kept); the top's route, GDS and whole sign-off (run top-5 found why global routing did not converge, and the top is being routed on that fix); the register block's buses to the eight partitions, which miss setup by up to 202.7 ps after the clock tree and call for a register stage per column, an RTL change; RTL freeze, which waits for that change; flat timing on the routed hierarchy; revision B and the hand-off views.
+Open: the partition's data slew (22 pins over 320 ps in sign-off, behind repair buffers whose wires detour round an SRAM; run dec-9 tried an ECO and was not kept); the top's route, GDS and whole sign-off (run top-5 found why global routing did not converge; with that fix global routing ends with 579 overflows handed to the detailed router, whose run had not finished at this landing); the register block's buses to the eight partitions, which miss setup by up to 202.7 ps after the clock tree and call for a register stage per column, an RTL change; RTL freeze, which waits for that change; flat timing on the routed hierarchy; revision B and the hand-off views.
 
 ## Layout of the repository
 
