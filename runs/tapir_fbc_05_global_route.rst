@@ -123,5 +123,6 @@ NUM_CORES=8 tapir_fbc-final``) stopped global routing after ten rounds, as
    M8                   0             0            0.00%             0 /  0 /  0
    Total          9642391       1892029           19.62%             8 /  2 / 579
 
-The run was still repairing at global route when this record was written;
-its detailed route, GDS and sign-off are not part of this record.
+The run was still in the global-route stage's repair (the incremental
+re-route after ``repair_design``) when this record was written; its
+detailed route, GDS and sign-off are not part of this record.

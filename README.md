@@ -41,7 +41,7 @@ The figures come from the runs named in the last column (records in runs/), on t
 
 Closed: the specification and interface, the reference model, the full RTL of both levels, both benches, placement of both levels within the placed setup goal, the partition's clock tree, route and GDS, and the project's own checks (floorplan and scan targets at both levels, IR share, scan shift simulation, SLVT share, four-state reset check), each seen to fail on a damaged input. The flat timing and clock report scripts are in place, and an earlier version of the flat check rejected a copy without parasitics; the version of this commit has not been run.
 
-Open: the partition's data slew (22 pins over 320 ps in sign-off, behind repair buffers whose wires detour round an SRAM; run dec-9 tried an ECO and was not kept); the top's route, GDS and whole sign-off (run top-5 found why global routing did not converge; with that fix global routing ends with 579 overflows handed to the detailed router, whose run had not finished at this landing); the register block's buses to the eight partitions, which miss setup by up to 202.7 ps after the clock tree and call for a register stage per column, an RTL change; RTL freeze, which waits for that change; flat timing on the routed hierarchy; revision B and the hand-off views.
+Open: the partition's data slew (22 pins over 320 ps in sign-off, behind repair buffers whose wires detour round an SRAM; run dec-9 tried an ECO and was not kept); the top's route, GDS and whole sign-off (run top-5 found why global routing did not converge; with that fix global routing ends with 579 overflows handed to the detailed router, which had not started at this landing); the register block's buses to the eight partitions, which miss setup by up to 202.7 ps after the clock tree and call for a register stage per column, an RTL change; RTL freeze, which waits for that change; flat timing on the routed hierarchy; revision B and the hand-off views.
 
 ## Layout of the repository
 
