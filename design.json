@@ -20,6 +20,7 @@
     "rtl/fbc_top_reset.sv",
     "rtl/fbc_top_slice.sv",
     "rtl/fbc_top_wb_slice.sv",
+    "rtl/fbc_top_cfg_slice.sv",
     "rtl/fbc_axi_arbiter.sv",
     "rtl/fbc_axi_return.sv",
     "rtl/fbc_axi_write.sv",

@@ -11,3 +11,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # fanout to every scan flop is bounded by that cycle here, so that repair does
 # not chase it at the functional period.
 set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+
+# Sign-off holds data slew to the Liberty's 320 ps. Repair in the flow works
+# on estimated wires, so it aims 40 ps lower.
+set_max_transition 280 [current_design]

@@ -10,16 +10,19 @@
 # clock tree (build/h1top, 4_cts_timing.rpt, pix_ready[6]).
 #
 # The register block stays free of the strips: its configuration bus goes to
-# all eight partitions in one cycle, and from the south strip it missed
-# setup at the north row by 117.5 ps after placement (build/t5c,
-# u_reg_block.cfg_wdata[1] to u_dec0); placed freely it sits near the
-# middle of the die.
+# all eight partitions, and from the south strip it missed setup at the north
+# row by 117.5 ps after placement (build/t5c, u_reg_block.cfg_wdata[1] to
+# u_dec0); placed freely it sits near the middle of the die. The cfg_ bus's
+# register stages stay free as well, and take no part in the vote below:
+# their valid flops share the partition's reset net with the reset tree's
+# leaf flop, which would pull them into the south strip.
 #
 # Each unit's registers keep their module path in the flat netlist; its
 # logic cells do not. A logic cell joins a unit when most of the cells that
 # share its nets (nets of up to 16 pins) belong to that unit, repeated until
 # nothing changes or eight rounds have run. Cells that no unit claims stay
-# free, as do the clock tree and repair buffers that come later.
+# free, as do logic cells beside a cfg_ stage, and the clock tree and repair
+# buffers that come later.
 # Sourced at the end of floorplan.tcl, which has set block, dbu and plan.
 
 proc strip_unit {name} {
@@ -33,6 +36,7 @@ proc strip_unit {name} {
     u_write.*        north
     u_reg_front.*    south
     u_reset.*        south
+    g_cfg*           free
   } {
     if {[string match $pattern $name]} {
       return $unit
@@ -64,13 +68,16 @@ proc strip_neighbours {inst} {
 
 set strip_label [dict create]
 set strip_free {}
+set kept_free [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
   set unit [strip_unit [$inst getName]]
-  if {$unit ne ""} {
+  if {$unit eq "free"} {
+    dict set kept_free $inst 1
+  } elseif {$unit ne ""} {
     dict set strip_label $inst $unit
   } else {
     lappend strip_free $inst
@@ -84,7 +91,11 @@ for {set round 0} {$round < 8} {incr round} {
   foreach inst $strip_free {
     set votes [dict create]
     set labelled 0
+    set stage_logic 0
     foreach other [strip_neighbours $inst] {
+      if {[dict exists $kept_free $other]} {
+        set stage_logic 1
+      }
       if {[dict exists $strip_label $other]} {
         dict incr votes [dict get $strip_label $other]
         incr labelled
@@ -98,7 +109,7 @@ for {set round 0} {$round < 8} {incr round} {
         set best_votes $count
       }
     }
-    if {$best ne "" && 2 * $best_votes > $labelled} {
+    if {!$stage_logic && $best ne "" && 2 * $best_votes > $labelled} {
       lappend claimed $inst $best
     } else {
       lappend still_free $inst
@@ -112,7 +123,7 @@ for {set round 0} {$round < 8} {incr round} {
   }
   set strip_free $still_free
 }
-utl::info FLW 980 "Strip units: $named named cells, [expr {[dict size $strip_label] - $named}] logic cells joined in $round rounds, [llength $strip_free] free."
+utl::info FLW 980 "Strip units: $named named cells, [expr {[dict size $strip_label] - $named}] logic cells joined in $round rounds, [llength $strip_free] free, [dict size $kept_free] kept free."
 
 # Regions, one row clear of the partitions' halo
 set core [$block getCoreArea]
