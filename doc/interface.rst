@@ -232,7 +232,7 @@ Port                 Dir  Description
 
 A request moves when ``rq_valid`` and ``rq_ready`` are both high, and the partition may present the next one in the following cycle. A request never crosses a 4 KB boundary. The beats of a request return on ``rt_`` in order, with ``rt_last`` on the last one, and the partition accepts one beat in every cycle. Header returns follow the order of header requests, payload returns the order of payload requests, and the two may interleave.
 
-A ``cfg_valid`` pulse in cycle t is answered by a ``cfg_rvalid`` pulse in cycle t+2, with ``cfg_rdata`` holding the register for a read and 0 for a write. The register block issues at most one access to a partition at a time. At the top, a register stage each way sits between the register block and every partition, so the register block sees ``cfg_rvalid`` four cycles after it raised ``cfg_valid``. It waits for that pulse rather than counting cycles. The ``st_`` outputs follow the status bits one cycle late.
+A ``cfg_valid`` pulse in cycle t is answered by a ``cfg_rvalid`` pulse in cycle t+2, with ``cfg_rdata`` holding the register for a read and 0 for a write. The register block issues at most one access to a partition at a time. At the top, each column of partitions carries the bus as a chain of register stages, one beside each partition's pins. Commands enter at the south row and move north a row a cycle, and answers come back the same way, so the register block sees the answer of a partition in row r (0 at the north) 2 + 2(4 − r) cycles after its ``cfg_valid``: 4 cycles in the south row and 10 in the north row. The register block waits for the answer rather than counting cycles. The ``st_`` outputs follow the status bits one cycle late.
 
 Decode latency, from the cycle in which a superblock's first payload beat is on ``rt_`` to the cycle in which its first pixel beat is valid on ``pix_``, is at most 12 cycles while the link is idle and ready. The header is in the partition's buffer by then, since it was stored when the payload read was issued.
 

@@ -66,7 +66,7 @@ Return distribution  RID decode and a pipelined 256-bit broadcast to the eight p
 Writeback encoder    Minimum and plane count per component, bit-plane packer into 256-bit beats, header build, AXI writes
 Link slices          One register slice for each compositor link and for the writeback input, at the east edge
 Register port        Four-phase front end in ``clk_reg``, register block in ``clk_core``, ``reg_irq``
-Register stages      One register stage each way on every partition's ``cfg_`` bus, beside the partition
+Register chains      One chain of ``cfg_`` register stages a column, a stage beside each partition's pins
 ===================  ====================================================================================================
 
 The writeback encoder collects a subblock's four rows while it tracks each component's minimum and maximum. The plane count is the bit length of the range. The packer then appends one component field per cycle to a 256-bit beat, and the payload leaves in bursts of up to four beats. Payloads are packed with no gaps, and each header is written after its payload.

@@ -99,10 +99,23 @@ module tapir_fbc (
   logic [31:0]       cfg_wdata;
   logic [7:0][31:0]  cfg_rdata;
   logic [7:0]        cfg_rvalid;
+  logic [1:0]        column_cfg_valid;
+  logic [1:0][3:0]   column_cfg_select;
+  logic [7:0]        chain_valid;
+  logic [7:0][3:0]   chain_select;
+  logic [7:0]        chain_write;
+  logic [7:0][3:0]   chain_addr;
+  logic [7:0][31:0]  chain_wdata;
+  logic [7:0]        answer_valid;
+  logic [7:0]        stage_valid;
+  logic [7:0][3:0]   stage_select;
+  logic [7:0]        stage_write;
+  logic [7:0][3:0]   stage_addr;
+  logic [7:0][31:0]  stage_wdata;
+  logic [7:0]        stage_rvalid;
+  logic [7:0][31:0]  stage_rdata;
+  logic [7:0][31:0]  answer_data;
   logic [7:0]        dec_cfg_valid;
-  logic [7:0]        dec_cfg_write;
-  logic [7:0][3:0]   dec_cfg_addr;
-  logic [7:0][31:0]  dec_cfg_wdata;
   logic [7:0][31:0]  dec_cfg_rdata;
   logic [7:0]        dec_cfg_rvalid;
   logic [7:0]        st_busy;
@@ -331,25 +344,69 @@ module tapir_fbc (
     .ev_frame_err(ev_frame_err)
   );
 
-  // Register stages on each partition's cfg_ bus
+  // cfg_ chains, one a column: the stage of layer L sits at row L div 2, and
+  // commands enter each column at its south row
+  for (genvar column = 0; column < 2; column++) begin : g_cfg_column
+    for (genvar row = 0; row < 4; row++) begin : g_select
+      assign column_cfg_select[column][row] = cfg_valid[2 * row + column];
+    end
+    assign column_cfg_valid[column] = |column_cfg_select[column];
+  end
+
   for (genvar layer = 0; layer < 8; layer++) begin : g_cfg
-    fbc_top_cfg_slice u_cfg_slice (
+    localparam int ROW = layer / 2;
+    localparam int COLUMN = layer % 2;
+
+    if (ROW == 3) begin : g_south_feed
+      assign stage_valid[layer] = column_cfg_valid[COLUMN];
+      assign stage_select[layer] = column_cfg_select[COLUMN];
+      assign stage_write[layer] = cfg_write;
+      assign stage_addr[layer] = cfg_addr;
+      assign stage_wdata[layer] = cfg_wdata;
+    end else begin : g_chain_feed
+      assign stage_valid[layer] = chain_valid[layer + 2];
+      assign stage_select[layer] = chain_select[layer + 2];
+      assign stage_write[layer] = chain_write[layer + 2];
+      assign stage_addr[layer] = chain_addr[layer + 2];
+      assign stage_wdata[layer] = chain_wdata[layer + 2];
+    end
+
+    if (ROW == 0) begin : g_north_end
+      assign stage_rvalid[layer] = 1'b0;
+      assign stage_rdata[layer] = 32'd0;
+    end else begin : g_chain_answer
+      assign stage_rvalid[layer] = answer_valid[layer - 2];
+      assign stage_rdata[layer] = answer_data[layer - 2];
+    end
+
+    fbc_top_cfg_slice #(
+      .ROW(ROW)
+    ) u_cfg_slice (
       .clk(clk_core),
       .rst_n(partition_rst_n[layer]),
       .scan_en(scan_en),
-      .in_valid(cfg_valid[layer]),
-      .in_write(cfg_write),
-      .in_addr(cfg_addr),
-      .in_wdata(cfg_wdata),
-      .in_rvalid(cfg_rvalid[layer]),
-      .in_rdata(cfg_rdata[layer]),
-      .out_valid(dec_cfg_valid[layer]),
-      .out_write(dec_cfg_write[layer]),
-      .out_addr(dec_cfg_addr[layer]),
-      .out_wdata(dec_cfg_wdata[layer]),
-      .out_rvalid(dec_cfg_rvalid[layer]),
-      .out_rdata(dec_cfg_rdata[layer])
+      .south_valid(stage_valid[layer]),
+      .south_select(stage_select[layer]),
+      .south_write(stage_write[layer]),
+      .south_addr(stage_addr[layer]),
+      .south_wdata(stage_wdata[layer]),
+      .north_valid(chain_valid[layer]),
+      .north_select(chain_select[layer]),
+      .north_write(chain_write[layer]),
+      .north_addr(chain_addr[layer]),
+      .north_wdata(chain_wdata[layer]),
+      .cfg_valid(dec_cfg_valid[layer]),
+      .cfg_rvalid(dec_cfg_rvalid[layer]),
+      .cfg_rdata(dec_cfg_rdata[layer]),
+      .north_rvalid(stage_rvalid[layer]),
+      .north_rdata(stage_rdata[layer]),
+      .south_rvalid(answer_valid[layer]),
+      .south_rdata(answer_data[layer])
     );
+
+    // Every layer of a column answers through its south stage
+    assign cfg_rvalid[layer] = answer_valid[6 + COLUMN];
+    assign cfg_rdata[layer] = answer_data[6 + COLUMN];
   end
 
   // Layer decoder partitions, layer L in column L mod 2
@@ -372,9 +429,9 @@ module tapir_fbc (
     .pix_last(link_last[0]),
     .pix_eof(link_eof[0]),
     .cfg_valid(dec_cfg_valid[0]),
-    .cfg_write(dec_cfg_write[0]),
-    .cfg_addr(dec_cfg_addr[0]),
-    .cfg_wdata(dec_cfg_wdata[0]),
+    .cfg_write(chain_write[0]),
+    .cfg_addr(chain_addr[0]),
+    .cfg_wdata(chain_wdata[0]),
     .cfg_rdata(dec_cfg_rdata[0]),
     .cfg_rvalid(dec_cfg_rvalid[0]),
     .st_busy(st_busy[0]),
@@ -405,9 +462,9 @@ module tapir_fbc (
     .pix_last(link_last[1]),
     .pix_eof(link_eof[1]),
     .cfg_valid(dec_cfg_valid[1]),
-    .cfg_write(dec_cfg_write[1]),
-    .cfg_addr(dec_cfg_addr[1]),
-    .cfg_wdata(dec_cfg_wdata[1]),
+    .cfg_write(chain_write[1]),
+    .cfg_addr(chain_addr[1]),
+    .cfg_wdata(chain_wdata[1]),
     .cfg_rdata(dec_cfg_rdata[1]),
     .cfg_rvalid(dec_cfg_rvalid[1]),
     .st_busy(st_busy[1]),
@@ -438,9 +495,9 @@ module tapir_fbc (
     .pix_last(link_last[2]),
     .pix_eof(link_eof[2]),
     .cfg_valid(dec_cfg_valid[2]),
-    .cfg_write(dec_cfg_write[2]),
-    .cfg_addr(dec_cfg_addr[2]),
-    .cfg_wdata(dec_cfg_wdata[2]),
+    .cfg_write(chain_write[2]),
+    .cfg_addr(chain_addr[2]),
+    .cfg_wdata(chain_wdata[2]),
     .cfg_rdata(dec_cfg_rdata[2]),
     .cfg_rvalid(dec_cfg_rvalid[2]),
     .st_busy(st_busy[2]),
@@ -471,9 +528,9 @@ module tapir_fbc (
     .pix_last(link_last[3]),
     .pix_eof(link_eof[3]),
     .cfg_valid(dec_cfg_valid[3]),
-    .cfg_write(dec_cfg_write[3]),
-    .cfg_addr(dec_cfg_addr[3]),
-    .cfg_wdata(dec_cfg_wdata[3]),
+    .cfg_write(chain_write[3]),
+    .cfg_addr(chain_addr[3]),
+    .cfg_wdata(chain_wdata[3]),
     .cfg_rdata(dec_cfg_rdata[3]),
     .cfg_rvalid(dec_cfg_rvalid[3]),
     .st_busy(st_busy[3]),
@@ -504,9 +561,9 @@ module tapir_fbc (
     .pix_last(link_last[4]),
     .pix_eof(link_eof[4]),
     .cfg_valid(dec_cfg_valid[4]),
-    .cfg_write(dec_cfg_write[4]),
-    .cfg_addr(dec_cfg_addr[4]),
-    .cfg_wdata(dec_cfg_wdata[4]),
+    .cfg_write(chain_write[4]),
+    .cfg_addr(chain_addr[4]),
+    .cfg_wdata(chain_wdata[4]),
     .cfg_rdata(dec_cfg_rdata[4]),
     .cfg_rvalid(dec_cfg_rvalid[4]),
     .st_busy(st_busy[4]),
@@ -537,9 +594,9 @@ module tapir_fbc (
     .pix_last(link_last[5]),
     .pix_eof(link_eof[5]),
     .cfg_valid(dec_cfg_valid[5]),
-    .cfg_write(dec_cfg_write[5]),
-    .cfg_addr(dec_cfg_addr[5]),
-    .cfg_wdata(dec_cfg_wdata[5]),
+    .cfg_write(chain_write[5]),
+    .cfg_addr(chain_addr[5]),
+    .cfg_wdata(chain_wdata[5]),
     .cfg_rdata(dec_cfg_rdata[5]),
     .cfg_rvalid(dec_cfg_rvalid[5]),
     .st_busy(st_busy[5]),
@@ -570,9 +627,9 @@ module tapir_fbc (
     .pix_last(link_last[6]),
     .pix_eof(link_eof[6]),
     .cfg_valid(dec_cfg_valid[6]),
-    .cfg_write(dec_cfg_write[6]),
-    .cfg_addr(dec_cfg_addr[6]),
-    .cfg_wdata(dec_cfg_wdata[6]),
+    .cfg_write(chain_write[6]),
+    .cfg_addr(chain_addr[6]),
+    .cfg_wdata(chain_wdata[6]),
     .cfg_rdata(dec_cfg_rdata[6]),
     .cfg_rvalid(dec_cfg_rvalid[6]),
     .st_busy(st_busy[6]),
@@ -603,9 +660,9 @@ module tapir_fbc (
     .pix_last(link_last[7]),
     .pix_eof(link_eof[7]),
     .cfg_valid(dec_cfg_valid[7]),
-    .cfg_write(dec_cfg_write[7]),
-    .cfg_addr(dec_cfg_addr[7]),
-    .cfg_wdata(dec_cfg_wdata[7]),
+    .cfg_write(chain_write[7]),
+    .cfg_addr(chain_addr[7]),
+    .cfg_wdata(chain_wdata[7]),
     .cfg_rdata(dec_cfg_rdata[7]),
     .cfg_rvalid(dec_cfg_rvalid[7]),
     .st_busy(st_busy[7]),
