@@ -118,20 +118,28 @@ fbc_dec-final: fbc_dec-route
 	done
 	@$(MAKE) --no-print-directory fbc_dec-reports STAGE=6_final
 
-# ECO round on the routed database, as the flow variant eco. Its results
-# are published as 7_eco.*, and the views and sign-off read them.
+# Two ECO rounds on the routed database, as the flow variants eco (timing,
+# slew on the resizer's estimates, clock and supply fixes) and slew (nets
+# round the SRAMs, on the first round's extracted parasitics). The second
+# round's results are published as 7_eco.*, and the views and sign-off read
+# them.
 FBC_DEC_ECO_RESULTS = $(BUILD)/results/asap7/fbc_dec/eco
+FBC_DEC_SLEW_RESULTS = $(BUILD)/results/asap7/fbc_dec/slew
 
-.PHONY: fbc_dec-eco fbc_dec-eco-stage
+.PHONY: fbc_dec-eco fbc_dec-eco-stage fbc_dec-eco-slew-stage
 fbc_dec-eco: fbc_dec-final
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.eco $(FBC_DEC_ECO_RESULTS)/6_final.gds \
 	  -- $(STAMPS)/fbc_dec.final flow/fbc_dec/eco.tcl flow/fbc_dec/config.mk flow/fbc_dec/config_route.mk \
 	     flow/lib/rc.tcl $(FBC_DEC_SDCS_USED) \
 	  -- $(MAKE) --no-print-directory fbc_dec-eco-stage
+	@scripts/flow/stamp $(STAMPS)/fbc_dec.eco_slew $(FBC_DEC_SLEW_RESULTS)/6_final.gds \
+	  -- $(STAMPS)/fbc_dec.eco flow/fbc_dec/eco_slew_round.tcl flow/fbc_dec/eco_slew.tcl flow/fbc_dec/config.mk \
+	     flow/fbc_dec/config_route.mk flow/lib/rc.tcl $(FBC_DEC_SDCS_USED) \
+	  -- $(MAKE) --no-print-directory fbc_dec-eco-slew-stage
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
-	  cp -p $(FBC_DEC_ECO_RESULTS)/6_final.$$file $(BUILD)/fbc_dec/results/7_eco.$$file || exit 1; \
+	  cp -p $(FBC_DEC_SLEW_RESULTS)/6_final.$$file $(BUILD)/fbc_dec/results/7_eco.$$file || exit 1; \
 	done
-	@$(MAKE) --no-print-directory fbc_dec-reports STAGE=6_final VARIANT=eco REPORT_STEM=7_eco
+	@$(MAKE) --no-print-directory fbc_dec-reports STAGE=6_final VARIANT=slew REPORT_STEM=7_eco
 
 fbc_dec-eco-stage:
 	@mkdir -p $(BUILD)/fbc_dec/results
@@ -144,15 +152,25 @@ fbc_dec-eco-stage:
 	@$(call orfs,fbc_dec) FLOW_VARIANT=eco do-6_report do-gds > $(BUILD)/fbc_dec/7_eco_final.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/fbc_dec/7_eco_final.log; exit 1; }
 
+fbc_dec-eco-slew-stage:
+	@rm -f $(FBC_DEC_SLEW_RESULTS)/6_*
+	@$(call orfs_run,fbc_dec,flow/fbc_dec/eco_slew_round.tcl,7_eco_slew) FLOW_VARIANT=slew \
+	  ECO_SOURCE=$(FBC_DEC_ECO_RESULTS) > $(BUILD)/fbc_dec/7_eco_slew.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/fbc_dec/7_eco_slew.log; exit 1; }
+	@grep -h "FLW-097\|DRT-0199\|^\[INFO DRT-0198" $(BUILD)/fbc_dec/7_eco_slew.log || true
+	@cp $(FBC_DEC_SLEW_RESULTS)/6_1_fill.sdc $(FBC_DEC_SLEW_RESULTS)/6_final.sdc
+	@$(call orfs,fbc_dec) FLOW_VARIANT=slew do-6_report do-gds > $(BUILD)/fbc_dec/7_eco_slew_final.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/fbc_dec/7_eco_slew_final.log; exit 1; }
+
 # Timing views and abstract of the partition after the ECO, for the top,
 # with its GDS beside them
 FBC_DEC_VIEW_DIR = $(BUILD)/fbc_dec/views
-VIEW_VARIANT ?= eco
+VIEW_VARIANT ?= slew
 
 .PHONY: fbc_dec-views fbc_dec-view-files
 fbc_dec-views: fbc_dec-eco
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.views $(FBC_DEC_VIEW_DIR)/fbc_dec.lef \
-	  -- $(STAMPS)/fbc_dec.eco scripts/flow/write_views.tcl constraints/fbc_dec.views.sdc $(FBC_DEC_SDCS_USED) \
+	  -- $(STAMPS)/fbc_dec.eco_slew scripts/flow/write_views.tcl constraints/fbc_dec.views.sdc $(FBC_DEC_SDCS_USED) \
 	  -- $(MAKE) --no-print-directory fbc_dec-view-files
 	@[ -n "$$STAMP_DRY" ] || cp -p $(BUILD)/fbc_dec/results/7_eco.gds $(FBC_DEC_VIEW_DIR)/fbc_dec.gds
 

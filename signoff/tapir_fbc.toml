@@ -1,5 +1,7 @@
 include = "signoff/tapir_fbc.limits.toml"
 design = "design.json"
+# The top reads eight partitions' layouts flat: its tools get six times the time
+patience = 6
 
 [files]
 synth = "build/flow/tapir_fbc/results/1_synth.v"

@@ -73,8 +73,9 @@ tapir_fbc-cts: tapir_fbc-place-stage
 
 tapir_fbc-grt: tapir_fbc-cts
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.grt $(call results,tapir_fbc)/5_1_grt.odb \
-	  -- $(STAMPS)/tapir_fbc.cts flow/tapir_fbc/config_route.mk flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl \
-	  -- $(orfs_top_route) do-5_1_grt
+	  -- $(STAMPS)/tapir_fbc.cts flow/tapir_fbc/config_route.mk flow/tapir_fbc/global_route.tcl \
+	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl \
+	  -- $(orfs_top_route) run RUN_SCRIPT=flow/tapir_fbc/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=5_1_grt
 
 tapir_fbc-route: tapir_fbc-grt
@@ -93,14 +94,14 @@ tapir_fbc-final: tapir_fbc-route
 
 # Timing and clock reports of one stage, at both corners
 tapir_fbc-reports:
-	@$(call orfs_run,tapir_fbc,scripts/flow/report_timing.tcl,$(STAGE)_timing) STAGE_ODB=$(STAGE).odb \
-	  CHECK_SDC=constraints/tapir_fbc.func.sdc REPORT_FILE=$(BUILD)/tapir_fbc/$(STAGE)_timing.rpt \
-	  > $(BUILD)/tapir_fbc/$(STAGE)_timing.log 2>&1
-	@$(call orfs_run,tapir_fbc,scripts/flow/clock_report.tcl,$(STAGE)_clock) STAGE_ODB=$(STAGE).odb \
-	  CHECK_SDC=constraints/tapir_fbc.func.sdc REPORT_FILE=$(BUILD)/tapir_fbc/$(STAGE)_clock.rpt \
-	  > $(BUILD)/tapir_fbc/$(STAGE)_clock.log 2>&1
-	@grep -h "^worst\|^tns" $(BUILD)/tapir_fbc/$(STAGE)_timing.rpt
-	@grep -h "insertion delay\|partition" $(BUILD)/tapir_fbc/$(STAGE)_clock.rpt
+	@$(call orfs_run,tapir_fbc,scripts/flow/report_timing.tcl,$(REPORT_STEM)_timing) FLOW_VARIANT=$(VARIANT) \
+	  STAGE_ODB=$(STAGE).odb CHECK_SDC=constraints/tapir_fbc.func.sdc REPORT_FILE=$(BUILD)/tapir_fbc/$(REPORT_STEM)_timing.rpt \
+	  > $(BUILD)/tapir_fbc/$(REPORT_STEM)_timing.log 2>&1
+	@$(call orfs_run,tapir_fbc,scripts/flow/clock_report.tcl,$(REPORT_STEM)_clock) FLOW_VARIANT=$(VARIANT) \
+	  STAGE_ODB=$(STAGE).odb CHECK_SDC=constraints/tapir_fbc.func.sdc REPORT_FILE=$(BUILD)/tapir_fbc/$(REPORT_STEM)_clock.rpt \
+	  > $(BUILD)/tapir_fbc/$(REPORT_STEM)_clock.log 2>&1
+	@grep -h "^worst\|^tns" $(BUILD)/tapir_fbc/$(REPORT_STEM)_timing.rpt
+	@grep -h "insertion delay\|partition" $(BUILD)/tapir_fbc/$(REPORT_STEM)_clock.rpt
 
 # Constraints and taps on the placed top, by the sign-off command
 .PHONY: tapir_fbc-early
