@@ -19,10 +19,10 @@ export POST_GLOBAL_ROUTE_TCL = flow/tapir_fbc/grt_layers_after.tcl
 export PRE_DETAIL_ROUTE_TCL  = flow/tapir_fbc/grt_layers_after.tcl
 
 # First pass to GDS: global routing stops after ten rounds and hands what
-# overflow is left to the detailed router, which has the real tracks. With
-# M7 open, the overflow that stayed sat over the west column's west ends,
-# where the return trunks and the partitions' buses meet the pins (2,117
-# after five rounds, build/t5c); the run record gives the count at the
-# hand-over. Detailed routing stops after 20 rounds.
+# overflow is left to the detailed router, which has the real tracks
+# (1,548 overflows in build/t6g, most in the channel at the east column's
+# west end). Its first round there took 45 minutes and left over 4,000
+# violations, so this pass stops after three rounds and leaves the rest to
+# be seen at sign-off.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 3
