@@ -33,11 +33,11 @@ Chains            Clock         Flip-flops  Output
 ================  ============  ==========  ==============
 4i, 4i+1, 4i+2    ``clk_core``  1342        As shifted in
 4i+3              ``clk_core``  1343        Inverted
-32, 33, 34        ``clk_core``  2874        As shifted in
+32, 33, 34        ``clk_core``  3127        Inverted
 35                ``clk_reg``   81          Inverted
 ================  ============  ==========  ==============
 
-The figures come from ``make scan-shift-fbc_dec`` on the routed partition and ``make scan-shift-tapir_fbc`` on the top's database after its clock tree (``4_cts.odb``). No chain has an inverter between its flip-flops.
+The figures come from ``make scan-shift-fbc_dec`` on the routed partition and ``make scan-shift-tapir_fbc`` on the top's database after its clock tree (``4_cts.odb`` of run top-6, with the partition's netlist after its second ECO round). No chain has an inverter between its flip-flops.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~

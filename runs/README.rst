@@ -156,3 +156,23 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - —
      - 42,763 cells, 7,114.9 um2 after the tree
      - tapir_fbc_05_global_route.rst
+   * - top-6
+     - tapir_fbc
+     - ``cfg_`` bus as a chain of stages up each column (RTL); placement, clock tree and global route (build/t6, build/t6g)
+     - −31.0 (tree)
+     - −199.9
+     - +2.8
+     - 1,548 after 10 rounds (t6g)
+     - see record
+     - 45,444 cells, 7,881.8 um2 after the tree
+     - tapir_fbc_06_cfg_chain.rst
+   * - dec-10
+     - fbc_dec
+     - second ECO round, buffers where nets leave an SRAM (``make fbc_dec-eco``)
+     - +13.56
+     - 0
+     - +8.89
+     - —
+     - 0 at the router
+     - 33,021 cells, 4,752.6 um2
+     - fbc_dec_10_eco_slew_round.rst

@@ -3,15 +3,15 @@ fbc_dec,bench_boundary_sb_cycles,64
 fbc_dec,bench_decode_latency,10
 fbc_dec,bench_raw_sb_cycles,102
 fbc_dec,bench_sb_cycles,64
-fbc_dec,cell_area_um2,4750.89
+fbc_dec,cell_area_um2,4752.63
 fbc_dec,core_area_um2,14324.3
 fbc_dec,die_area_um2,14949.3
 fbc_dec,excepted_endpoints,0
 fbc_dec,exceptions,2
-fbc_dec,hold_slack_ns,0.008838
+fbc_dec,hold_slack_ns,0.008892
 fbc_dec,period_ns,0.9375
-fbc_dec,power_mw,28.3159
-fbc_dec,setup_slack_ns,0.014128
+fbc_dec,power_mw,28.3141
+fbc_dec,setup_slack_ns,0.013562
 fbc_dec,synth_cells,30645
 fbc_dec,timed_endpoints,23000
-fbc_dec,wire_length_um,276727
+fbc_dec,wire_length_um,275742

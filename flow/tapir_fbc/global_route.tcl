@@ -6,7 +6,7 @@
 # route of its power recovery, which allows no overflow even where the main
 # route did (build/t6g, 1,548 overflows). This stage is the stock one without
 # either step, so that the detailed router gets what overflow is left, and
-# the ECO round on the routed top repairs against extracted parasitics.
+# repair waits for the routed top's extracted parasitics.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
