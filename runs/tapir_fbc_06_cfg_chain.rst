@@ -112,8 +112,11 @@ Detailed routing
 
 The detailed router's first round in ``build/t6g`` had 4,353 violations at
 half way after 23 minutes, so the first pass now stops after three rounds
-(``DETAILED_ROUTE_END_ITERATION``). That run was started at 02:13 and had not
-finished at this landing; there is no routed top yet.
+(``DETAILED_ROUTE_END_ITERATION``). In that run (``5_2_route.tmp.log``) the
+first round ended with 16,615 violations after about an hour on eight
+threads, and the second had begun (16,035 at 10%) at this landing, so there
+is no routed top yet. Violations on that scale say that the overflow left by
+global routing has to be cleared first.
 
 What comes next
 ---------------
