@@ -245,6 +245,9 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 repair_timing_helper
+# Repair buffers on the return trunks and request buses go to the pins' x
+# (trunks.tcl), which the placement stage has sourced; this stage has not.
+source flow/tapir_fbc/trunks.tcl
 # The same reach as in placement (DETAIL_PLACEMENT_ARGS, which this stage
 # does not see): repair buffers on the long nets can land on a partition.
 detailed_placement -max_displacement {27 45}

@@ -30,3 +30,26 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# The centre channel's M3 and M5 hold back 70% of their tracks
+# The global router gives M7 over a partition about 45% of its tracks (its
+# resource report: 1.59 million M7 edges with M7 as the top layer, 3.07
+# million with M8 and the power grid taken out, 4.50 million with the
+# partitions taken out as well). The east column's return trunk, 256 wires
+# from the north strip to the repeaters under each partition's rt_ pins,
+# then took the 12 um centre channel down on M3 and each channel east to
+# the pins, wherever the stages stood: 1,548 overflows in build/t6g and
+# 1,524 to 1,641 in build/x1 with the repeaters under their pins, most in
+# the channels' west ends. With the centre channel's M3 and M5 held back by
+# 70% between the strips the trunk moved to M7 (1,346 overflows, build/x1
+# run x3). Closing the channel's vertical layers altogether above each
+# west partition's pix_ pins left 6,846 (build/flow), since the cfg_ stages
+# and link buffers placed in the channel need them.
+source flow/tapir_fbc/plan.tcl
+set grt_plan [current_plan]
+set grt_channel [list [expr {[lindex [dict get $grt_plan column_x] 0] + [dict get $grt_plan partition_width]}] \
+  [lindex [dict get $grt_plan south_strip] 1] [lindex [dict get $grt_plan column_x] 1] \
+  [lindex [dict get $grt_plan north_strip] 0]]
+foreach grt_layer {M3 M5} {
+  set_global_routing_region_adjustment $grt_channel -layer $grt_layer -adjustment 0.7
+}

@@ -50,6 +50,7 @@ tapir_fbc-place-stage: tapir_fbc-floorplan
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.place $(call results,tapir_fbc)/3_place.odb \
 	  -- $(STAMPS)/tapir_fbc.floorplan $(LIB_TCL) flow/tapir_fbc/scan_stitch.tcl \
 	     flow/tapir_fbc/place_repair.tcl flow/tapir_fbc/strips_release.tcl \
+	     flow/tapir_fbc/trunks.tcl flow/tapir_fbc/plan.tcl \
 	  -- $(call orfs_run,tapir_fbc,flow/lib/run_place.tcl,3_place)
 	@$(call publish,tapir_fbc,3_place.odb,3_place.odb)
 
@@ -67,7 +68,7 @@ orfs_top_route = $(call orfs,tapir_fbc) DESIGN_CONFIG=flow/tapir_fbc/config_rout
 tapir_fbc-cts: tapir_fbc-place-stage
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.cts $(call results,tapir_fbc)/4_cts.odb \
 	  -- $(STAMPS)/tapir_fbc.place flow/tapir_fbc/config_route.mk flow/tapir_fbc/clock_pre.tcl \
-	     flow/tapir_fbc/clock.tcl $(TOP_SDCS) \
+	     flow/tapir_fbc/clock.tcl flow/tapir_fbc/trunks.tcl $(TOP_SDCS) \
 	  -- $(orfs_top_route) do-4_1_cts do-4_cts
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=4_cts
 

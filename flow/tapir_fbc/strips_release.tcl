@@ -1,4 +1,4 @@
-# Strips released before detailed placement
+# Strips released before detailed placement, and the trunks lined up
 # The strips' regions (strips.tcl) steer global placement. The repair
 # buffers that come after it belong to no strip, and with the regions in
 # place the legalizer had to move the 3,166 of them that sat in a strip out
@@ -18,3 +18,7 @@ foreach region [$block getRegions] {
   incr released
 }
 utl::info FLW 982 "$released strip regions released before detailed placement."
+
+# The return trunks and request buses go over the partitions' pins
+# (trunks.tcl) before the legalizer runs.
+source flow/tapir_fbc/trunks.tcl
