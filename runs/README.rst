@@ -176,3 +176,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 0 at the router
      - 33,021 cells, 4,752.6 um2
      - fbc_dec_10_eco_slew_round.rst
+   * - top-7
+     - tapir_fbc
+     - trunk lanes (``trunks.tcl``), centre channel's M3 and M5 held back in global routing; first detailed route (four rounds), GDS and sign-off (build/flow)
+     - −253.1 (routed)
+     - −24,965.3
+     - −74.2
+     - 1,339 after 10 rounds
+     - 1,770 after the router
+     - 44,735 cells, 7,833.7 um2 after the tree
+     - tapir_fbc_07_trunk_lanes.rst
