@@ -141,9 +141,18 @@ The second run (``build/signoff/tapir_fbc_fix``)::
    PASS  crossings    7 of 7 items passed
    PASS  grid         7 of 7 items passed
 
-The routing, antenna and project checks of the first run and the deck's
-run had not ended when this record was written; signoff/pending says what
-stands.
+The first run's last line::
+
+   SIGNOFF FAIL tapir_fbc (not signed off): 11 passed; failed: equiv, rtl,
+   structure, crossings, grid, routing, power, ir, lvs, slack, clocks,
+   electrical, goals, record; not applicable: frozen, antenna, rebuilt,
+   faults; not run: bench, coverage, mutants, gatesim, drc
+
+Routing fails 28 of its 31 items (1,876 entries in its list: shorts,
+end-of-line keep-outs and cut spacings, as the router reported); levels
+passes; goals had no bench figures in a run without the bench, and record
+has no row for the top yet. The deck's run (``--only drc``) had not ended
+when this record was written.
 
 The configuration's corrections, each seen failing in the first run and
 passing in the second:
