@@ -154,6 +154,13 @@ passes; goals had no bench figures in a run without the bench, and record
 has no row for the top yet. The deck's run (``--only drc``) had not ended
 when this record was written.
 
+The scan shift simulation on the routed netlist (``make
+SCAN_WORK=build/scan/t7 scan-shift-tapir_fbc``, with the partition
+netlist of run dec-10) flushes every chain::
+
+   simulated 3327 cycles with verilator (seed 1, seed 2) in 1013 s
+   SCAN SHIFT PASS: 36 chains
+
 The configuration's corrections, each seen failing in the first run and
 passing in the second:
 

@@ -39,7 +39,7 @@ The figures come from the runs named in the last column (records in runs/), on t
 | Top slew, clock skew | 320 ps; port registers within 46.9 ps | 852 pins over at SS (worst 750.5 ps); port register skew 129.0 ps at SS | sign-off, run top-7 |
 | Top LVS, equivalence | clean | 47 shorts; two registers of the W slice differ from the synthesised netlist (a connection moved in the clock-tree stage) | sign-off, run top-7 |
 | Top IR drop, DRC | 2.0%; clean | not measured: the power check's workload fails on the final netlist; the deck's run had not ended at this landing | sign-off, run top-7 |
-| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 (clock tree database of run top-6, 903 s in Verilator) | `make scan-shift-*`, integration notes |
+| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-7's routed netlist (1,013 s in Verilator, build/scan/t7) | `make scan-shift-*`, integration notes |
 | Flat timing across the hierarchy | 0 ps | not run on a routed top | |
 
 ## Status
@@ -50,7 +50,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: a clean route of the top (1,770 violations in the centre channel, where the west links turn down beside the placed `cfg_` stages and link buffers); a connection that the clock-tree stage moved (`rebuffer8112/A` from `u_wb_encoder.u_writer.w_data[150]`'s output to `g_link[3].u_slice.skid_data[69]`'s), which the equivalence check found; the trunk lanes' move of a buffer that also serves the arbiter (−253.1 ps); the ECO round on the routed top for hold, slew and the port paths; the top's whole sign-off, DRC and IR drop; RTL freeze, which waits for the top to close; flat timing and scan shift on the routed hierarchy; revision B and the hand-off views.
+Open: a clean route of the top (1,770 violations in the centre channel, where the west links turn down beside the placed `cfg_` stages and link buffers); a connection that the clock-tree stage moved (`rebuffer8112/A` from `u_wb_encoder.u_writer.w_data[150]`'s output to `g_link[3].u_slice.skid_data[69]`'s), which the equivalence check found; the trunk lanes' move of a buffer that also serves the arbiter (−253.1 ps); the ECO round on the routed top for hold, slew and the port paths; the top's whole sign-off, DRC and IR drop; RTL freeze, which waits for the top to close; flat timing on the routed hierarchy; revision B and the hand-off views.
 
 ## Layout of the repository
 
