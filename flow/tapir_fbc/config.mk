@@ -41,7 +41,12 @@ export POST_FLOORPLAN_TCL = flow/tapir_fbc/scan_swap.tcl
 export PDN_TCL            = flow/tapir_fbc/pdn.tcl
 export MACRO_PLACE_HALO   = 1.0 1.0
 export MACRO_ROWS_HALO_X  = 1.0
-export MACRO_ROWS_HALO_Y  = 1.0
+# Rows stop at least 0.2 um short of a partition's 1 um halo. The core
+# grid's straps end at their last via, and a rail within 0.06 um of the halo
+# got none: in run top-8 the VSS rails at y 27.0 um (below u_dec6) and
+# 252.18 um (above u_dec2) crossed no strap, and sign-off read 31.2% of drop
+# on VSS there.
+export MACRO_ROWS_HALO_Y  = 1.2
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 

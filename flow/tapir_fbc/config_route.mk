@@ -13,16 +13,25 @@ export PRE_CTS_TCL = flow/tapir_fbc/clock_pre.tcl
 # so 5 ps is kept here.
 export HOLD_SLACK_MARGIN = 5
 
+# Slew and capacitance repair on placement's wire estimates keeps 20% in
+# hand. Run top-8's routed top had 771 pins over the 320 ps limit at SS
+# (up to 662.5 ps), on nets that the estimates had passed: flop outputs to
+# the next cfg_ stage a row away, and drivers along the channels, whose
+# routes detour.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # Global routing: M7 stays open over the partitions (grt_layers.tcl)
 export PRE_GLOBAL_ROUTE_TCL  = flow/tapir_fbc/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/tapir_fbc/grt_layers_after.tcl
 export PRE_DETAIL_ROUTE_TCL  = flow/tapir_fbc/grt_layers_after.tcl
 
-# First pass to GDS: global routing stops after ten rounds and hands what
-# overflow is left to the detailed router, which has the real tracks
-# (1,548 overflows in build/t6g, most in the channel at the east column's
-# west end). Its first round there took 45 minutes and left over 4,000
-# violations, so this pass stops after three rounds and leaves the rest to
-# be seen at sign-off.
+# Global routing stops after ten rounds and hands what overflow is left to
+# the detailed router, which has the real tracks (1,548 overflows in
+# build/t6g, most in the channel at the east column's west end). The
+# detailed router stops after its eighth round (iterations 0 to 7) and
+# leaves the rest to be seen at sign-off. In run top-8 its first two rounds
+# took 38 and 35 minutes and the next two 7 and 8, with 1,676 violations
+# left after the fourth.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 7

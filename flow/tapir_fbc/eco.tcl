@@ -1,9 +1,9 @@
 # ECO round on the routed top
 # Repair works on the extracted parasitics of the routed database, and only
 # the nets that the round touched lose their wires. The detailed router then
-# routes them and goes on with what the first pass left (it stops after
-# three rounds, config_route.mk) until the database is clean or its rounds
-# run out. The result is written as the fill stage of the eco flow variant,
+# routes them and goes on with what the first pass left (DETAILED_ROUTE_END_ITERATION
+# in config_route.mk is for the first pass only) until the database is clean
+# or its rounds run out. The result is written as the fill stage of the eco flow variant,
 # whose final report and GDS the flow then makes as usual.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl

@@ -9,7 +9,7 @@ set die_width [dict get $plan die_width]
 set die_height [dict get $plan die_height]
 set margin [dict get $plan margin]
 
-# Partitions, layer L in column L mod 2 and row L div 2 from the north
+# Partitions in their slots (plan.tcl): even layers east, odd layers west
 set partitions 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fbc_dec"} {
@@ -68,10 +68,11 @@ if {$position > $north_limit} {
 }
 
 # East edge: compositor links and writeback input
-# Layer 0 is at the north, and each layer's pins sit by its row: the channel
-# below the row, where the west partition's link comes in, and the south half
-# of the row, where the east partition's pins are. Rows are placed from the
-# south, so the layers go in reverse.
+# Layer 0 is at the north, and each layer's pins sit by its row: the odd
+# layer's in the channel below the row, where the west partition's link comes
+# in, and the even layer's above them, by the east partition's pins in the
+# south half of the row. Rows are placed from the south, so the layers go in
+# reverse.
 proc link_ports {layer} {
   set names [list "pix_valid\[$layer\]" "pix_ready\[$layer\]" "pix_last\[$layer\]" "pix_eof\[$layer\]"]
   for {set bit [expr {128 * $layer}]} {$bit < 128 * ($layer + 1)} {incr bit} {

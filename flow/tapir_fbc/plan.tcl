@@ -41,9 +41,16 @@ proc top_plan {partition_width partition_height} {
     east_strip [list $east_edge $die_width]]
 }
 
-# Slot of layer L: column L mod 2, row L div 2 from the north
+# Slot of layer L: row L div 2 from the north; even layers in the east
+# column, odd layers in the west one. The east pins go in layer order from the
+# north, and each row's west link comes in through the channel below the row,
+# south of the east partition's pix_ pins. With the west partition on the odd
+# layer, whose pins lie south of the even layer's, the two links reach their
+# pins without crossing. In run top-8, with even layers in the west, they
+# crossed in the east strip, where the detailed router left 1,015 of its
+# 1,676 violations.
 proc layer_slot {plan layer} {
-  set x [lindex [dict get $plan column_x] [expr {$layer % 2}]]
+  set x [lindex [dict get $plan column_x] [expr {1 - $layer % 2}]]
   set y [lindex [dict get $plan row_y] [expr {$layer / 2}]]
   return [list $x $y]
 }

@@ -29,10 +29,14 @@ fbc_dec-place-views: fbc_dec-place-stage
 # TOP_PARTITION= takes the partition views as they stand, without rebuilding the partition
 TOP_PARTITION ?= fbc_dec-views
 
+# The top's own RTL, as config.mk gives it to synthesis: the partition is a
+# black box there
+TOP_RTL_FILES = $(filter-out $(RTL_DIR)/fbc_dec%.sv $(RTL_DIR)/fbc_pbuf_ram.sv,$(RTL_FILES))
+
 tapir_fbc-synth: $(TOP_PARTITION)
 	@rm -f $(call results,tapir_fbc)/clock_period.txt
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.synth $(call results,tapir_fbc)/1_synth.odb \
-	  -- $(RTL_FILES) flow/tapir_fbc/config.mk $(TOP_SDCS) \
+	  -- $(TOP_RTL_FILES) flow/tapir_fbc/config.mk $(TOP_SDCS) \
 	  -- $(call orfs,tapir_fbc) do-yosys-canonicalize do-yosys do-1_synth
 	@$(call publish,tapir_fbc,1_2_yosys.v,1_synth.v)
 
@@ -99,7 +103,8 @@ logic-compare:
 tapir_fbc-grt: tapir_fbc-cts
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.grt $(call results,tapir_fbc)/5_1_grt.odb \
 	  -- $(STAMPS)/tapir_fbc.cts flow/tapir_fbc/config_route.mk flow/tapir_fbc/global_route.tcl \
-	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl \
+	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/port_clock.tcl \
+	     scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl $(TOP_SDCS) \
 	  -- $(orfs_top_route) run RUN_SCRIPT=flow/tapir_fbc/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=5_1_grt
 
