@@ -628,17 +628,9 @@ module fbc_dec_aligner (
     end
   end
 
-  // Checks start once the reset has acted here. From a random start rst_n
-  // can read high at the first edges, before the top's reset reaches this
-  // partition's reset flop, and the state is then still random.
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-
   // Every subblock must end where the header lengths put the next one
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n && step && component == 2'd3) begin
+    if (rst_n && step && component == 2'd3) begin
       assert ({1'b0, field_end} == subblock_end)
       else $error("field pointer %0d off the header-derived subblock start %0d", field_end, subblock_end);
     end
@@ -646,7 +638,7 @@ module fbc_dec_aligner (
 
   // The reader only sends a beat that the queue has room for
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n) begin
+    if (rst_n) begin
       assert (3'(shift) <= queue_fill && 4'(queue_fill) - 4'(shift) + 4'(arrive) <= 4'(DEPTH))
       else $error("queue of %0d beats shifted by %0d with arrival %0d", queue_fill, shift, arrive);
     end

@@ -155,15 +155,9 @@ module fbc_dec_rebuild (
   assign row_last = pixels_last && row == 2'd3;
   assign row_eof = row_last && pixels_final;
 
-  // Checked only once the reset has acted, as in the aligner
-  bit reset_seen = 1'b0;
-  always_ff @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-
   // A new subblock may only replace the last row of the one before
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n && take_alpha) begin
+    if (rst_n && take_alpha) begin
       assert (rows_left <= 3'd1 && (rows_left == 3'd0 || !stall))
       else $error("row register overwritten with %0d rows left", rows_left);
     end

@@ -59,6 +59,17 @@ module tapir_fbc_tb;
   initial cycle = 0;
   always @(posedge clk_core) cycle <= cycle + 1;
 
+  // Partition checks wait for the reset to reach them. From a random start a
+  // partition's reset flop reads high at the first edges, and its assertions
+  // would judge state that no reset has set. Every test holds rst_core_n low
+  // for at least 32 ns from the start.
+  initial begin
+    $assertoff(0, dut);
+    repeat (8) @(posedge clk_core);
+    if (rst_core_n) $fatal(1, "rst_core_n released before the partitions' checks were enabled");
+    $asserton(0, dut);
+  end
+
   // Design
   logic          rst_core_n;
   logic          rst_reg_n;
