@@ -103,8 +103,7 @@ logic-compare:
 tapir_fbc-grt: tapir_fbc-cts
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.grt $(call results,tapir_fbc)/5_1_grt.odb \
 	  -- $(STAMPS)/tapir_fbc.cts flow/tapir_fbc/config_route.mk flow/tapir_fbc/global_route.tcl \
-	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/port_clock.tcl \
-	     scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl $(TOP_SDCS) \
+	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl \
 	  -- $(orfs_top_route) run RUN_SCRIPT=flow/tapir_fbc/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=5_1_grt
 
