@@ -176,7 +176,7 @@ The top then measures about
     width  = 2 x 225.072 + 12 (center channel) + 40 (east strip) + 1.08 (west margin) = 503.2 um
     height = 26 (north) + 4 x 66.42 + 3 x 12 (channels) + 28 (south) = 355.7 um
 
-and the floorplan script, which puts the strips and channels on the row and track grids, gives a die of 503.226 x 355.32 um, 1.42 to 1 and 178,806 um2 (run top-1). These figures follow the partition's size until RTL freeze fixes the outline.
+and the floorplan script, which puts the strips and channels on the row and track grids, gives a die of 503.226 x 355.32 um, 1.42 to 1 and 178,806 um2 (run top-1). RTL freeze, at the RTL of commit ac8d381, fixes this as the revision A outline: 503.226 x 355.32 um, 178,806 um2 (the sign-off of run top-9 measures a die area of 178,810 um2).
 
 Top pins: ``axi_``, ``clk_core`` and ``rst_core_n`` on the north edge on M5 and M7; ``pix_`` and ``wb_`` on the east edge on M4 and M6, layer 0 at the north; ``reg_``, ``clk_reg`` and ``rst_reg_n`` on the south edge east of the keep-out; test ports on the west edge.
 

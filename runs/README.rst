@@ -196,3 +196,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 1,676 after the router
      - 44,209 cells, 7,752.2 um2 after the tree
      - tapir_fbc_08_channel_rows.rst
+   * - top-9
+     - tapir_fbc
+     - even layers in the east column, rows 1.2 um from the partitions, 20% slew margin, eight detailed-routing rounds, the frozen RTL; route, GDS and sign-off without the deck (build/flow, build/signoff/tapir_fbc_t9); no ECO round
+     - −114.1 (routed, sign-off)
+     - −6,878 (sign-off, 215 endpoints)
+     - −42.3
+     - 1,182 after 10 rounds
+     - 2,567 after the router
+     - 46,748 cells, 7,958.0 um2 after the tree
+     - tapir_fbc_09_links_rows.rst

@@ -2,15 +2,15 @@
 
 Tapir-FBC is the lossless framebuffer compression codec of a mobile application processor's display path, in ASAP7 at 1066.7 MHz. It decodes eight compressed display layers for the compositor and encodes one writeback surface, through one 256-bit AXI4 master. It is built as eight copies of one hardened layer decoder partition (`fbc_dec`) and a top level (`tapir_fbc`) with the AXI master, the read arbiter and return distribution, the writeback encoder, the link slices and a register port.
 
-![The routed top level: eight partitions in two columns, north, east and south strips, keep-out at the southwest corner, the detailed router's violations marked in the centre channel and the east strip](runs/img/tapir_fbc_08_route.png)
+![The routed top level: eight partitions in two columns, north, east and south strips, keep-out at the southwest corner, the detailed router's violations marked in the east strip beside the north row and in the centre channel](runs/img/tapir_fbc_09_route.png)
 
-The routed top level before its ECO round (run top-8, build/flow): the eight `fbc_dec` partitions in two columns of four, the north strip for the AXI master, the east strip for the link slices and the writeback encoder, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the 1,676 violations that the detailed router's first pass left: in the centre channel where each west partition's link turns down to the channel below it, and in the east strip where the links of `u_dec0` and `u_dec4` leave their channels beside the next partition's `pix_` pins.
+The routed top level (run top-9, build/flow): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip for the AXI master, the east strip for the link slices and the writeback encoder, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the 2,567 violations that the detailed router left after eight rounds: in the east strip beside the north row, where the two links' slices, most of the writeback encoder and the clock-tree stage's hold buffers crowd, and in the centre channel where each west partition's link turns down to the channel below it.
 
-The design is **not signed off**. The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10, build/signoff/fbc_dec). The top is routed to GDS (run top-8) and its sign-off, the deck left out, ends `SIGNOFF FAIL tapir_fbc`: structure, crossings, grid and levels pass, and equivalence, the RTL match, power and goals failed only on their stale pending rows, now removed; setup, hold, slew, clock skew, clock slew, IR drop, LVS (shorts), routing and the gate-level simulation miss, and signoff/pending lists each with its figure. Its first ECO round had not finished routing at this landing.
+The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10, build/signoff/fbc_dec). The top is routed to GDS (run top-9), and its sign-off without the deck passes 22 checks, among them equivalence, the RTL match, the gate-level simulation, power, crossings, structure, grid, levels and goals; setup, hold, slew, clock skew and slew, IR drop, LVS (shorts) and routing miss, and signoff/pending lists each with its figure. No ECO round was run on this route.
 
 ## Targets and results
 
-The figures come from the runs named in the last column (records in runs/), on the RTL of commit 8c57597 for the top and of a3c4ea3 onward for the partition, whose RTL has not changed since. Commits 2cb8bc6 and ac8d381 then changed the top's core reset pipeline (its stages are now cleared at once by the core synchroniser's output, and its leaves are one loop); the bench and the four-state reset check pass on it, and the top has not yet been rebuilt on it. Routed figures are extracted, at the slow corner for setup and the fast corner for hold, with 5% derates and the specification's uncertainty.
+The figures come from the runs named in the last column (records in runs/). Run top-9 is built on the frozen RTL (commit ac8d381), earlier top runs on older RTL, and the partition's RTL has not changed since a3c4ea3. Routed figures are extracted, at the slow corner for setup and the fast corner for hold, with 5% derates and the specification's uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,26 +26,28 @@ The figures come from the runs named in the last column (records in runs/), on t
 | Partition utilization | 52% | 52.1% placed, 55.2% routed | runs dec-2, dec-7, `check_targets` |
 | SLVT share | at most 35% | 7.0% (partition, routed), 3.3% (top, placed) | runs dec-7, top-3 |
 | Partition placed setup WNS at SS | within 47 ps of met | −13.1 ps | run dec-2 |
-| Top placed setup WNS at SS | within 47 ps of met | −5.09 ps after the flow's repair (−141.2 ps in run top-7, whose trunk lanes moved a buffer away from the arbiter) | run top-8 (build/flow) |
+| Top placed setup WNS at SS | within 47 ps of met | −3.18 ps after the flow's repair (−5.09 ps in run top-8) | run top-9 (build/flow) |
 | Partition routed setup, SS | 0 ps | +13.56 ps after the second ECO round (−27.35 ps before the first) | sign-off, run dec-10 (build/signoff/fbc_dec) |
 | Partition routed hold, worst corner | 0 ps | +8.89 ps | sign-off, run dec-10 |
 | Partition static IR drop | 1.0% | 0.30% VDD, 0.47% VSS (1.12% VDD before the first ECO round) | sign-off, run dec-10 |
 | Partition DRC, LVS, equivalence | clean | pass (the deck on 36 of 161 windows, sign-off's sampling) | sign-off, run dec-10 |
 | Partition data slew | 320 ps | 0 pins over, worst 317.3 ps at SS (22 pins, worst 601.5 ps, after the first ECO round) | sign-off, runs dec-8 and dec-10 |
-| Top setup and hold after the clock tree | 0 ps | −18.57 ps, −78.76 ps (estimates; the hold miss is a shift path into the tree's latest register) | run top-8 (build/flow) |
-| Top global route | no overflow | 609 overflows (1,339 in run top-7), most beside `u_dec0`'s `pix_` pins and at the east strip's mouth of the channel below `u_dec1` | run top-8 (build/g8b, copied to build/flow) |
-| Top detailed route | clean | 1,676 violations after four rounds (912 shorts): 598 in the centre channel (1,590 in run top-7), 1,015 in the east strip at the east partitions' east edge | run top-8 |
-| Top routed setup and hold | 0 ps | −183.0 ps at SS (176 endpoints, `u_arbiter.pending[4]` to the AR slice), hold −123.8 ps at FF (144 endpoints, a shift path); before the ECO round | sign-off, run top-8 (build/signoff/tapir_fbc_t8) |
-| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | 771 pins over at SS (worst 662.5 ps); port register skew 127.0 ps at SS (22 of 1,936); clock slew 89.8 ps on 15 pins | sign-off, run top-8 |
-| Top LVS, equivalence | clean | 89 shorts; equivalence and the RTL match pass (run top-7's W slice fault is fixed) | sign-off, run top-8 |
-| Top gate-level simulation | the bench passes from random starts and all ones | every test fails from seed 1 and from all ones at the first edge: the partitions' reset pipeline starts released, and a partition's assertion sees random state (RTL changed in 2cb8bc6 and ac8d381, not yet rebuilt) | sign-off, run top-8 |
-| Top power, IR drop, DRC | 2.0%; clean | 243.1 mW; VDD 3.07%, VSS 31.2% (rails next to the partitions that cross no strap); the deck was not run | sign-off, run top-8 |
-| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-8's routed netlist (build/scan/t8) | `make scan-shift-*`, integration notes |
+| Top setup and hold after the clock tree | 0 ps | −76.91 ps, +4.65 ps (estimates; the setup miss is `axi_wready` into the W slice's clock gate, which sits 250 ps up the tree; 6,439 hold buffers) | run top-9 (build/flow) |
+| Top global route | no overflow | 1,182 overflows (609 in run top-8), 695 of them in the east strip beside the north row | run top-9 |
+| Top detailed route | clean | 2,567 violations after eight rounds (1,460 shorts): 1,917 in the east strip beside the north row, 133 beside the other rows (1,015 in run top-8), 517 in the centre channel (598) | run top-9 |
+| Top routed setup and hold | 0 ps | −114.1 ps at SS (215 endpoints, a return trunk bit into `u_dec6`); hold −42.3 ps at FF (881 endpoints, mostly partition outputs into top registers), −28.2 ps at SS | sign-off, run top-9 (build/signoff/tapir_fbc_t9) |
+| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | 308 pins over at SS (worst 649.1 ps); port register skew 71.3 ps at SS (8 of 1,935); clock slew 166.4 ps on 44 pins at TT | sign-off, run top-9 |
+| Top LVS, equivalence, RTL match | clean | 58 shorts, one of them VDD to VSS; equivalence and the RTL match pass | sign-off, run top-9 |
+| Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist | sign-off, run top-9 |
+| Top power, IR drop, DRC | 2.0%; clean | 243.3 mW; VDD 3.07%, VSS 2.77% (31.2% in run top-8), both at a partition's centre node; the top's own cells at most 1.69% and 1.42%; the deck was not run | sign-off, run top-9 |
+| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-9's routed netlist (build/scan/t9, 633 s) | `make scan-shift-*`, integration notes |
 | Flat timing across the hierarchy | 0 ps | func setup −183.0 ps and hold −97.3 ps at SS, hold −123.8 ps at FF; shift hold −97.3 and −123.8 ps; worst hold inside a copy −3.6 ps | `make flat-timing`, run top-8 with dec-10 (build/flat) |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the full RTL of both levels, both benches, placement of both levels within the placed setup goal, the partition's clock tree, route and GDS, and the project's own checks (floorplan and scan targets at both levels, IR share, scan shift simulation, SLVT share, four-state reset check), each seen to fail on a damaged input. The flat timing script ran on run top-8's routed hierarchy (it fails on that run's misses); an earlier version of it rejected a copy without parasitics, and its bad-input target was not run this time.
+
+Closed in run top-9: the gate-level simulation from random starts (a partition's reset flop loads the top's reset leaf only at the first edge, so its assertions judged unreset state; the top bench now enables the checks under `dut` after eight edges in reset, and stops if `rst_core_n` was released by then); the rails beside the partitions that crossed no strap (rows now stop 1.2 um from a partition; VSS drop 31.2% to 2.77%); the crossing links in the east strip beside rows 1 to 3 (even layers now sit in the east column, 1,015 to 133 violations there); the sign-off record row of the top (runs/signoff.csv); RTL freeze at ac8d381. A guard on the assertions in the partition RTL (2a05a39) made the check pass too, but the re-synthesised partition crashed OpenROAD's placement repair (signal 11), so it was taken back. Repair on global-route parasitics stopped with EST-0104 in two attempts and was taken back as well.
 
 Closed in run top-8: the equivalence fault of run top-7 (the scan re-stitching moved a repair buffer that also fed the W slice; `scan_out_tie` now stops at a shared buffer) with a logic comparison of the clock-tree stage against placement (`make tapir_fbc-logic`, seen failing on run top-7's pair); the trunk lanes move only repeaters (placed setup −5.09 ps); the centre channel beside the partition rows has no rows, and its M3 and M5 hold back 95% above the `pix_` pins in global routing (609 overflows). Equivalence, the RTL match and power now pass. The clock report lists the registers on port paths against the mean, as the sign-off's clocks check does (22 over at SS in both), and the ECO round moves the leaves of the worst ones (`port_clock.tcl`). Flat timing has run on the routed hierarchy.
 
@@ -53,7 +55,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: a clean route of the top (1,676 violations: in the centre channel beside the west partitions' `pix_` pins, and in the east strip where the links of `u_dec0` and `u_dec4` leave their channels beside the next partition's `pix_` pins); the ECO round on the routed top (`make tapir_fbc-eco`, not finished at this landing); the gate-level simulation's failure from random starts, for which the reset pipeline's RTL was changed after run top-8 (commits 2cb8bc6 and ac8d381) and which waits for a rebuild of the top to be judged again, so RTL freeze is not declared; the IR drop (rows beside the partitions whose rails cross no strap, and 3.07% on VDD); the top's whole sign-off with the deck and its record row; revision B and the hand-off views.
+Open: a clean route of the top (2,567 violations: the east strip beside the north row, where the writeback encoder, the two links' slices and the clock-tree stage's hold buffers crowd, and the centre channel beside the west partitions' `pix_` pins); an ECO round on the routed top (`make tapir_fbc-eco` exists; it was not run on run top-9's route); hold at the fast corner on the partitions' outputs (the register tree's delay chain balances partition and top registers at SS only); the W slice's clock gates, whose enables come from `axi_wready` and which sit 250 ps up the tree; the IR drop at the partitions' centre nodes (3.07% VDD, 2.77% VSS, while the top's own cells see at most 1.69%), where sign-off feeds each partition through one node; the clock slew at TT; the top's whole sign-off with the deck; `make signoff` end to end; revision B and the hand-off views.
 
 ## Layout of the repository
 
