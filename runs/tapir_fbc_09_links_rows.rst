@@ -237,8 +237,25 @@ scan-shift-tapir_fbc``)::
 Flat timing on this run's sign-off netlist and parasitics (``make flat-timing
 FLAT_TOP_NETLIST=build/signoff/tapir_fbc_t9/layout/final.v
 FLAT_TOP_SPEF_SLOW=.../SS.spef FLAT_TOP_SPEF_FAST=.../FF.spef``, the
-partition from run dec-10's sign-off) had not ended when this record was
-written.
+partition from run dec-10's sign-off; ``build/flat/summary.txt``)::
+
+   slow_func:  setup_wns_ps -179.7  setup_tns_ps -11454.3  hold_wns_ps -66.7
+   slow_shift: setup_wns_ps  459.0                         hold_wns_ps -71.1
+   fast_func:  setup_wns_ps   36.5                         hold_wns_ps -59.4
+   fast_shift: setup_wns_ps  633.3                         hold_wns_ps -69.9
+   slow_func, each copy (worst ending inside / into / out of):
+     u_dec4_setup_ps -136.3 -136.3 181.6   u_dec6_setup_ps -179.7 -179.7 179.3
+   fast_func: u_dec5_hold_ps 8.9 43.9 -59.4   u_dec2_hold_ps 8.9 111.9 -48.1
+   fast_shift: u_dec1_hold_ps 7.4 7.4 -22.6
+   FLAT FAIL
+
+The worst hold inside a copy is +7.4 ps (``u_dec1``, fast, shift), against
++8.89 ps in the partition's own sign-off. Paths out of the copies miss hold
+by up to 59.4 ps at FF, as the top's sign-off says (−42.3 ps). Paths into
+the south copies miss setup by up to 179.7 ps at SS (``u_dec6``), 65.6 ps
+more than the top's sign-off reads through the partition's view
+(−114.1 ps, the same ``rt_data`` trunk into ``u_dec6``); that gap between
+the view and flat timing on the return trunk's inputs is not yet explained.
 
 What comes next
 ---------------

@@ -41,11 +41,11 @@ The figures come from the runs named in the last column (records in runs/). Run 
 | Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist | sign-off, run top-9 |
 | Top power, IR drop, DRC | 2.0%; clean | 243.3 mW; VDD 3.07%, VSS 2.77% (31.2% in run top-8), both at a partition's centre node; the top's own cells at most 1.69% and 1.42%; the deck was not run | sign-off, run top-9 |
 | Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-9's routed netlist (build/scan/t9, 633 s) | `make scan-shift-*`, integration notes |
-| Flat timing across the hierarchy | 0 ps | func setup −183.0 ps and hold −97.3 ps at SS, hold −123.8 ps at FF; shift hold −97.3 and −123.8 ps; worst hold inside a copy −3.6 ps | `make flat-timing`, run top-8 with dec-10 (build/flat) |
+| Flat timing across the hierarchy | 0 ps | func setup −179.7 ps and hold −66.7 ps at SS, setup +36.5 ps and hold −59.4 ps at FF; shift hold −71.1 ps (SS) and −69.9 ps (FF); worst hold inside a copy +7.4 ps | `make flat-timing`, run top-9 with dec-10 (build/flat) |
 
 ## Status
 
-Closed: the specification and interface, the reference model, the full RTL of both levels, both benches, placement of both levels within the placed setup goal, the partition's clock tree, route and GDS, and the project's own checks (floorplan and scan targets at both levels, IR share, scan shift simulation, SLVT share, four-state reset check), each seen to fail on a damaged input. The flat timing script ran on run top-8's routed hierarchy (it fails on that run's misses); an earlier version of it rejected a copy without parasitics, and its bad-input target was not run this time.
+Closed: the specification and interface, the reference model, the full RTL of both levels, both benches, placement of both levels within the placed setup goal, the partition's clock tree, route and GDS, and the project's own checks (floorplan and scan targets at both levels, IR share, scan shift simulation, SLVT share, four-state reset check), each seen to fail on a damaged input. The flat timing script ran on run top-9's routed hierarchy (it fails on that run's misses); an earlier version of it rejected a copy without parasitics, and its bad-input target was not run this time.
 
 Closed in run top-9: the gate-level simulation from random starts (a partition's reset flop loads the top's reset leaf only at the first edge, so its assertions judged unreset state; the top bench now enables the checks under `dut` after eight edges in reset, and stops if `rst_core_n` was released by then); the rails beside the partitions that crossed no strap (rows now stop 1.2 um from a partition; VSS drop 31.2% to 2.77%); the crossing links in the east strip beside rows 1 to 3 (even layers now sit in the east column, 1,015 to 133 violations there); the sign-off record row of the top (runs/signoff.csv); RTL freeze at ac8d381. A guard on the assertions in the partition RTL (2a05a39) made the check pass too, but the re-synthesised partition crashed OpenROAD's placement repair (signal 11), so it was taken back. Repair on global-route parasitics stopped with EST-0104 in two attempts and was taken back as well.
 
