@@ -164,7 +164,7 @@ The outline is a rectangle about 1.4 times as wide as it is tall. The memory mas
 
 The partition is placed R0 in every slot. Its two SRAMs sit at its west end, the west one mirrored so that both pin edges face a shared channel of 8 to 10 um, and the decode logic lies to the east. The ``rt_``, ``rq_``, ``cfg_`` and ``st_`` pins, the clock, reset and scan pins sit on the north edge above the SRAMs, and ``pix_`` on the east edge near the south corner. The partition routes on M1 to M6, with its power pins on M6 straps.
 
-The top has two columns of four partitions with channels of at most 12 um between them. Layer L's partition sits in row L/2 from the north, in the east column for even L and the west column for odd L. The east pins run in layer order from the north, and each row's west link leaves through the channel below the row, so this order lets the two links of a row reach their pins without crossing. A north strip of 26 um holds the AXI slices, the read arbiter and the head of the return distribution. An east strip of 40 um holds the link slices and the writeback encoder, and a south strip of 28 um the register port and block, the reset control and the keep-out. The return data runs in one trunk per column on M7 over the partitions' west ends and drops to the pins in each channel, with repeaters in the channels. The west column's links run out into the center channel, then east through the channel below each partition. The top routes signals on M1 to M7. Its M7 straps join the partitions' M6 and the M8 and M9 mesh, which carries only power.
+The top has two columns of four partitions with channels of at most 12 um between them. Layer L's partition sits in row L/2 from the north, in the east column for even L and the west column for odd L. The east pins run in layer order from the north, and each row's west link leaves through the channel below the row, so this order lets the two links of a row reach their pins without crossing. A north strip of 26 um holds the AXI read slice, the read arbiter and the head of the return distribution in its west part, and from x = 260 um the writeback encoder, the AXI write slices, the writeback input slice and the register block, beside the write channels' pins and the ``wb_`` pins at the north end of the east edge. An east strip of 40 um holds the link slices, and a south strip of 28 um the register port, the reset control and the keep-out. The encoder sat in the east strip up to run top-10, where its input and writer crossed the north row's links and left most of the detailed router's violations beside ``u_dec0``'s ``pix_`` pins; with the encoder in the north strip the east strip holds the links alone, as revision B's narrower strip will need. The return data runs in one trunk per column on M7 over the partitions' west ends and drops to the pins in each channel, with repeaters in the channels. The west column's links run out into the center channel, then east through the channel below each partition. The top routes signals on M1 to M7. Its M7 straps join the partitions' M6 and the M8 and M9 mesh, which carries only power.
 
 Sizes from the first placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

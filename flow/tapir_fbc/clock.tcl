@@ -224,11 +224,14 @@ estimate_parasitics -placement
 
 # Scan chains by leaf clock net
 # A shift path between flops of one leaf buffer has no skew and seldom needs
-# a hold buffer. The chains are stitched again as in the partition, and a
-# chain that ends on a synchronizer's first stage is refused, since the
+# a hold buffer. The chains are stitched again as in the partition. A last
+# flop that is a synchronizer's first stage moves to its chain's head
+# (scan_ends.tcl), and a chain that still ends on one is refused, since the
 # crossing check fails it.
 source flow/lib/scan_restitch.tcl
 scan_restitch {clk_core 3 32 clk_reg 1 35} $::env(RESULTS_DIR)/scan_chains.tsv
+source flow/tapir_fbc/scan_ends.tcl
+scan_chain_end_repair {32 33 34 35} $::env(RESULTS_DIR)/scan_chains.tsv
 foreach port {32 33 34 35} {
   lassign [scan_out_tie "scan_out\[$port\]"] load tie
   # The chain's last flop, behind any buffers on its output
@@ -275,6 +278,12 @@ foreach port {32 33 34 35} {
     -buffer_name scan_out_buffer_$port -net_name scan_out_net_$port
   utl::info FLW 978 "scan_out\[$port\] buffered with $port_buffer."
 }
+
+# Clock gates whose registers clock far from the registers' mean move to
+# tree nets of the right arrival (port_clock.tcl)
+estimate_parasitics -placement
+source flow/tapir_fbc/port_clock.tcl
+gate_clock_balance slow
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement -max_displacement {27 45}

@@ -24,10 +24,12 @@ read_sdc $::env(FLOW_SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
 
-# Port registers' leaves to tree nets of the right arrival (port_clock.tcl),
-# on the extracted parasitics; their clock nets are routed again below
+# Clock gates, then port registers' leaves, to tree nets of the right
+# arrival (port_clock.tcl), on the extracted parasitics; their clock nets are
+# routed again below
 source flow/tapir_fbc/port_clock.tcl
-set clock_changed [port_clock_balance slow]
+set clock_changed [gate_clock_balance slow]
+set clock_changed [dict merge $clock_changed [port_clock_balance slow]]
 
 # Cells and places before the round
 set before {}

@@ -56,14 +56,10 @@ proc port_clock_root {net} {
   }
 }
 
-proc port_clock_balance {scene {limit 30.0} {window 12.0} {reach 100.0} {max_pins 40}} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  sta::worst_slack_cmd max
-
-  # Every register's clock pin on clk_core, its arrival and its leaf
-  set arrival [dict create]
-  set leaves [dict create]
+# Every register's rising clock arrival on clk_core at one scene: a list of
+# instance name, arrival and clock net, three items a register
+proc port_clock_registers {scene} {
+  set registers {}
   foreach pin [all_registers -clock_pins -clock clk_core] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || ![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
@@ -77,8 +73,76 @@ proc port_clock_balance {scene {limit 30.0} {window 12.0} {reach 100.0} {max_pin
     if {$time eq ""} {
       continue
     }
-    dict set arrival [$inst getName] $time
-    dict lappend leaves [[$clock getNet] getName] [$inst getName]
+    lappend registers [$inst getName] $time [$clock getNet]
+  }
+  return $registers
+}
+
+# Tree nets that a leaf or a gate may hang on: clock nets driven by a buffer
+# or an inverter of the tree, with fewer than max_pins pins, and not driven by
+# a cell whose name matches skip; items are {net root x y arrival}, with the
+# arrival at the driver's output
+proc port_clock_tree_nets {scene max_pins {skip {^$}}} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] >= $max_pins} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$driver_inst getMaster] getName]]
+        || [regexp $skip [$driver_inst getName]]} {
+      continue
+    }
+    set time [port_clock_arrival [port_clock_pin $driver] $scene]
+    if {$time eq ""} {
+      continue
+    }
+    set box [$driver_inst getBBox]
+    lappend nets [list $net [port_clock_root $net] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $time]
+  }
+  return $nets
+}
+
+# The net among nets (port_clock_tree_nets) under root, other than old_net
+# and not in exclude, within reach (dbu) of x0, y0, whose arrival is nearest
+# target and within window of it; empty if none, else the net and its error
+proc port_clock_nearest {nets root old_net exclude x0 y0 reach target window} {
+  set best ""
+  set best_error $window
+  foreach candidate $nets {
+    lassign $candidate net net_root x y time
+    if {$net_root ne $root || $net eq $old_net || [dict exists $exclude [$net getName]]
+        || abs($x - $x0) + abs($y - $y0) > $reach} {
+      continue
+    }
+    set error [expr {abs($time - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  return [list $best $best_error]
+}
+
+proc port_clock_balance {scene {limit 30.0} {window 12.0} {reach 100.0} {max_pins 40}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+
+  # Every register's clock pin on clk_core, its arrival and its leaf
+  set arrival [dict create]
+  set leaves [dict create]
+  foreach {name time net} [port_clock_registers $scene] {
+    dict set arrival $name $time
+    dict lappend leaves [$net getName] $name
   }
   set times [dict values $arrival]
   set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
@@ -101,26 +165,8 @@ proc port_clock_balance {scene {limit 30.0} {window 12.0} {reach 100.0} {max_pin
     dict set wanted $name [expr {-[tcl::mathop::+ {*}$all] / double([llength $all])}]
   }
 
-  # Tree nets that a leaf buffer may hang on: driven by a buffer or an
-  # inverter of the tree, with their arrival at the driver's output
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]
-        || [llength [$net getITerms]] >= $max_pins} {
-      continue
-    }
-    set time [port_clock_arrival [port_clock_pin $driver] $scene]
-    if {$time eq ""} {
-      continue
-    }
-    set box [[$driver getInst] getBBox]
-    lappend nets [list $net [port_clock_root $net] [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}] $time]
-  }
+  # Tree nets that a leaf buffer may hang on
+  set nets [port_clock_tree_nets $scene $max_pins]
 
   set changed [dict create]
   set moved 0
@@ -139,24 +185,12 @@ proc port_clock_balance {scene {limit 30.0} {window 12.0} {reach 100.0} {max_pin
     set box [$buffer getBBox]
     set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
     set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_error $window
-    foreach candidate $nets {
-      lassign $candidate net net_root x y time
-      if {$net_root ne $root || $net eq $old_net || [dict exists $wanted [$net getName]]
-          || abs($x - $x0) + abs($y - $y0) > $reach * $dbu} {
-        continue
-      }
-      set error [expr {abs($time - $target)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best eq ""} {
+    set found [port_clock_nearest $nets $root $old_net $wanted $x0 $y0 [expr {$reach * $dbu}] $target $window]
+    if {![llength $found]} {
       lappend stuck [format "%s %+.1f" $name $shift]
       continue
     }
+    lassign $found best best_error
     $input disconnect
     $input connect $best
     dict set changed [$old_net getName] $old_net
@@ -166,6 +200,82 @@ proc port_clock_balance {scene {limit 30.0} {window 12.0} {reach 100.0} {max_pin
       $name $shift $scene [$old_net getName] [$best getName] $best_error]
   }
   utl::info FLW 991 [format "Port registers: mean %.1f ps at %s; %d leaves moved, %d not: %s" \
+    $mean $scene $moved [llength $stuck] [join $stuck ", "]]
+  return $changed
+}
+
+# Clock gates moved to tree nets of the right arrival (clk_core)
+#
+# The tree builder hangs the clock gates on a tree of their own, apart from
+# the registers' tree, and balances each gate's pin against the registers
+# without the depth of the gate's own branch. On run top-10's routed tree
+# (6_final_clock.rpt) the W slice's registers clocked 60 ps before the
+# registers' mean, so its gate clocked at 527.4 ps against a mean of
+# 700.9 ps, and the gate's enable from axi_wready missed setup by 51.2 ps;
+# three of the arbiter's request gates clocked their registers 82 to 84 ps
+# after the mean, where the partitions' request outputs missed hold at FF.
+# A gate whose registers' mean lies further than 25 ps from the registers'
+# mean at the slow corner has its clock pin moved to another net of the
+# same tree within 150 um, whose arrival puts that mean nearest the
+# registers' mean, within 12 ps of it, and which drives fewer than 40 pins.
+# The partition branch and the register tree's delay chain are not taken.
+# gate_clock_balance returns the nets whose pins changed.
+proc gate_clock_balance {scene {limit 25.0} {window 12.0} {reach 150.0} {max_pins 40}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+
+  # Every register's arrival on clk_core, and the gate above its leaf
+  set arrival [dict create]
+  set gated [dict create]
+  foreach {name time net} [port_clock_registers $scene] {
+    dict set arrival $name $time
+    dict lappend gated [lindex [port_clock_root $net] 0] $time
+  }
+  set times [dict values $arrival]
+  set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+
+  set nets [port_clock_tree_nets $scene $max_pins {^(partition_clock_|register_clock_delay_)}]
+
+  set changed [dict create]
+  set moved 0
+  set stuck {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || ![dict exists $gated [$gate getName]]} {
+      continue
+    }
+    set members [dict get $gated [$gate getName]]
+    set offset [expr {[tcl::mathop::+ {*}$members] / double([llength $members]) - $mean}]
+    if {abs($offset) <= $limit} {
+      continue
+    }
+    set input [$gate findITerm CLK]
+    set old_net [$input getNet]
+    set old_driver [$old_net getFirstOutput]
+    if {$old_driver eq "NULL"} {
+      lappend stuck [format "%s %+.1f (on a port)" [$gate getName] $offset]
+      continue
+    }
+    set root [port_clock_root $old_net]
+    set target [expr {[port_clock_arrival [port_clock_pin $old_driver] $scene] - $offset}]
+    set box [$gate getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    set found [port_clock_nearest $nets $root $old_net {} $x0 $y0 [expr {$reach * $dbu}] $target $window]
+    if {![llength $found]} {
+      lappend stuck [format "%s %+.1f" [$gate getName] $offset]
+      continue
+    }
+    lassign $found best best_error
+    $input disconnect
+    $input connect $best
+    dict set changed [$old_net getName] $old_net
+    dict set changed [$best getName] $best
+    incr moved
+    utl::info FLW 992 [format "Gate %s (registers %+.1f ps from the mean at %s) from %s to %s, %.1f ps from its target." \
+      [$gate getName] $offset $scene [$old_net getName] [$best getName] $best_error]
+  }
+  utl::info FLW 993 [format "Clock gates: register mean %.1f ps at %s; %d gates moved, %d not: %s" \
     $mean $scene $moved [llength $stuck] [join $stuck ", "]]
   return $changed
 }

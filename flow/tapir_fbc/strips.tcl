@@ -9,32 +9,46 @@
 # gate through a long wire, which missed setup by up to 124.6 ps after the
 # clock tree (build/h1top, 4_cts_timing.rpt, pix_ready[6]).
 #
-# The writeback encoder (about 18,000 cells) stays in the east strip, where
-# it spreads from y 60 to 320 um and its writer sits beside row 0's links
-# (run top-10: 298 of the writer's own nets and 138 more into it cross the
-# strip at y 258 to 292 um in the global route). Four trials of run top-10
-# moved it, and each was worse:
-# - the whole encoder in the north strip: it spread over the strip's width,
-#   and the register block's read data missed setup by 956 ps before the
+# The writeback encoder (about 18,000 cells), the AXI write slices, the
+# writeback input slice and the register block share a region of their own:
+# the north strip east of x = 260 um (northeast), by the write channels' pins
+# on the north edge and the wb_ pins at the north end of the east edge. The
+# arbiter and the head of the return distribution keep the north strip west
+# of it. With the encoder in the east strip (run top-10), it spread from y 60
+# to 320 um, and its input and writer crossed row 0's links there: 639 of the
+# 1,103 global-route overflows and 1,493 of the detailed router's 2,108
+# violations lay beside u_dec0's pix_ pins (x 440 to 500 um, y 240 to
+# 300 um), many of them over the partition's corner, where the top has no
+# horizontal track. In the northeast region the east strip holds the links
+# alone and routes without overflow (build/v11a and build/v11b, global
+# route), as revision B's 17 um east strip will need.
+# The register block goes with the encoder, whose counters and status its
+# read mux and status flops take: left free (build/v11a), its flops spread
+# between the die's middle and the encoder, and u_reg_block.wb_done missed
+# setup by 533.8 ps after the clock tree; in the region (build/v11b), the
+# top met setup after the clock tree (+0.75 ps) and at global route
+# (+38.05 ps, run top-10 -26.79 ps), with 891 overflows, most of them in the
+# centre channel where the west links and the east column's return drop
+# meet.
+#
+# Earlier places for the encoder, tried on run top-10, were worse:
+# - the whole north strip: the encoder spread over the strip's width, and
+#   the register block's read data missed setup by 956 ps before the
 #   placement's repair;
-# - in the south strip, with the wb_ pins at the east edge's south end:
+# - the south strip, with the wb_ pins at the east edge's south end:
 #   b_valid from the AXI write slice reached the writer's flag count
 #   162.5 ps late after the placement's repair;
-# - a region of its own in the east strip below row 0's band (build/v10c):
-#   7,558 global-route overflows, 5,529 of them at x 440 to 480 um and
-#   y 220 to 280 um, where its beats and its input crossed into row 0's
-#   band, and -333.9 ps after the clock tree;
+# - a region in the east strip below row 0's band (build/v10c): 7,558
+#   global-route overflows, 5,529 of them at x 440 to 480 um and y 220 to
+#   280 um, and -333.9 ps after the clock tree;
 # - the writer alone in the north strip (build/v10d): the register block's
-#   read mux, which takes the writer's beat count, missed setup by 759.7 ps
-#   after the placement's repair.
+#   read mux missed setup by 759.7 ps after the placement's repair.
 #
-# The register block stays free of the strips: its configuration bus goes to
-# all eight partitions, and from the south strip it missed setup at the north
-# row by 117.5 ps after placement (build/t5c, u_reg_block.cfg_wdata[1] to
-# u_dec0); placed freely it sits near the middle of the die. The cfg_ bus's
-# register stages stay free as well, and take no part in the vote below:
-# their valid flops share the partition's reset net with the reset tree's
-# leaf flop, which would pull them into the south strip.
+# The cfg_ bus's register stages stay free, and take no part in the vote
+# below: their valid flops share the partition's reset net with the reset
+# tree's leaf flop, which would pull them into the south strip. From the
+# south strip the register block had missed setup at the north row by
+# 117.5 ps after placement (build/t5c, u_reg_block.cfg_wdata[1] to u_dec0).
 #
 # Each unit's registers keep their module path in the flat netlist; its
 # logic cells do not. A logic cell joins a unit when most of the cells that
@@ -48,11 +62,12 @@ proc strip_unit {name} {
   set name [string map {\\ ""} $name]
   foreach {pattern unit} {
     g_link*          east
-    u_wb_slice.*     east
-    u_wb_encoder.*   east
+    u_wb_slice.*     northeast
+    u_wb_encoder.*   northeast
+    u_write.*        northeast
+    u_reg_block.*    northeast
     u_arbiter.*      north
     u_return.*       north
-    u_write.*        north
     u_reg_front.*    south
     u_reset.*        south
     g_cfg*           free
@@ -155,8 +170,10 @@ set south_edge [lindex $row_y 3]
 proc um {value dbu} {
   return [expr {int(round($value * $dbu))}]
 }
+set northeast_west 260.0
 set boxes [dict create \
-  north [list [$core xMin] [um [expr {$north_edge + $halo}] $dbu] [$core xMax] [$core yMax]] \
+  north [list [$core xMin] [um [expr {$north_edge + $halo}] $dbu] [um $northeast_west $dbu] [$core yMax]] \
+  northeast [list [um $northeast_west $dbu] [um [expr {$north_edge + $halo}] $dbu] [$core xMax] [$core yMax]] \
   east  [list [um [expr {$east_edge + $halo}] $dbu] [um [expr {$south_edge - $halo}] $dbu] [$core xMax] [um [expr {$north_edge + $halo}] $dbu]] \
   south [list [um 25.0 $dbu] [$core yMin] [$core xMax] [um [expr {$south_edge - $halo}] $dbu]]]
 
