@@ -41,6 +41,7 @@ help:
 	@echo "check-targets-bad                               the same check on a damaged copy, which must fail"
 	@echo "check-targets-top-bad check-targets-routed-bad  the target check on damaged top and routed copies"
 	@echo "check-share-bad                                 the IR share check on damaged reports, which must fail"
+	@echo "check-spread-bad                                the spread IR check with each partition drawn at one landing, which must fail"
 	@echo "signoff                                         every level to GDS, the sign-off runs and the own checks (hours)"
 
 # Layer decoder partition

@@ -43,7 +43,7 @@ signoff-build:
 # Checks after the builds. Each keeps its log and exit status, and a failure
 # stops nothing; the summary judges them all.
 SIGNOFF_CHECKS := signoff-fbc_dec signoff-tapir_fbc targets-fbc_dec targets-tapir_fbc \
-  slvt-fbc_dec slvt-tapir_fbc xcheck ir-share \
+  slvt-fbc_dec slvt-tapir_fbc xcheck ir-share ir-spread \
   flat-timing scan-shift-tapir_fbc scan-shift-fbc_dec clock-skew
 
 signoff-checks: $(SIGNOFF_CHECKS:%=signoff-check-%)
@@ -88,6 +88,12 @@ signoff-check-ir-share: signoff-check-signoff-fbc_dec signoff-check-signoff-tapi
 	$(call signoff_check,ir-share,scripts/ir/check_share \
 	  --fbc_dec $(SIGNOFF_DIR)/fbc_dec --tapir_fbc $(SIGNOFF_DIR)/tapir_fbc)
 
+# The top's drop with each partition's power spread over its supply landings,
+# which stands in for sign-off's ir check at the top (scripts/ir/spread)
+signoff-check-ir-spread: signoff-check-signoff-fbc_dec signoff-check-signoff-tapir_fbc
+	$(call signoff_check,ir-spread,scripts/ir/spread --odb $(SIGNOFF_TOP_ODB) \
+	  --top $(SIGNOFF_DIR)/tapir_fbc --fbc_dec $(SIGNOFF_DIR)/fbc_dec --out $(SIGNOFF_DIR)/ir_spread)
+
 $(addprefix signoff-check-,flat-timing scan-shift-tapir_fbc scan-shift-fbc_dec clock-skew): signoff-check-%:
 	$(call signoff_make_check,$*)
 
@@ -131,7 +137,7 @@ signoff-summary:
 TARGETS_TOP_ODB ?= $(call results,tapir_fbc)/3_place.odb
 TARGETS_DIR := build/targets
 
-.PHONY: check-targets-top-bad check-targets-routed-bad check-share-bad
+.PHONY: check-targets-top-bad check-targets-routed-bad check-share-bad check-spread-bad
 check-targets-top-bad:
 	@mkdir -p $(TARGETS_DIR)
 	GOOD_ODB=$(TARGETS_TOP_ODB) BAD_ODB=$(TARGETS_DIR)/top_bad.odb \
@@ -156,6 +162,18 @@ check-targets-routed-bad:
 	grep -q "^FAIL signal wire layers" $(TARGETS_DIR)/flow_bad_routed.txt
 	grep -q "^FAIL supply pin layers" $(TARGETS_DIR)/flow_bad_routed.txt
 	@echo "check-targets-routed-bad: every damage was found"
+
+# Each partition's power at one landing near its centre, as sign-off's ir
+# check draws it: the spread check must fail (IR_SPREAD_ODB, IR_SPREAD_TOP)
+IR_SPREAD_ODB ?= $(SIGNOFF_TOP_ODB)
+IR_SPREAD_TOP ?= $(SIGNOFF_DIR)/tapir_fbc
+check-spread-bad:
+	@mkdir -p $(TARGETS_DIR)
+	! scripts/ir/spread --bad --odb $(IR_SPREAD_ODB) --top $(IR_SPREAD_TOP) \
+	  --fbc_dec $(SIGNOFF_DIR)/fbc_dec --out $(TARGETS_DIR)/ir_spread_bad > $(TARGETS_DIR)/ir_spread_bad.txt
+	@cat $(TARGETS_DIR)/ir_spread_bad.txt
+	grep -q "^FAIL VDD: " $(TARGETS_DIR)/ir_spread_bad.txt
+	@echo "check-spread-bad: the concentrated draw was found"
 
 # A partition drop over its share, and a top run without a drop figure
 check-share-bad:
