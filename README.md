@@ -78,6 +78,8 @@ Open: a clean route of the top (2,108 violations: the east strip beside the nort
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 
+Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its checks cannot serve this design: at the top, its `ir` check draws each hardened partition's whole power from the top's grid at the partition's centre, so the drop it reports (3.07% VDD in run top-10) is that of one node, which no partition draws from. That row of signoff/pending stays open with a reason that starts with `tool:`, and `scripts/ir/spread` stands in for it: it solves each supply net in OpenROAD with the top's cells at their sign-off power and each partition's power spread over the top's M6-M7 landings on its supply straps, and holds the worst drop to the top's 2.0% share (`make signoff` runs it as `ir-spread`; `make check-spread-bad` puts each partition's power at one landing and must fail).
+
 ## Use
 
 | Command | What it does |
