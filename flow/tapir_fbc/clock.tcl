@@ -244,46 +244,69 @@ foreach port {32 33 34 35} {
   }
 }
 
-# Buffers at the top's own scan outputs
+# Buffers at the top's own scan ports
+# The buffer kind that the other ports of a direction have: the driver of an
+# output port's net, or a load of an input port's net
+proc port_buffer_kind {direction} {
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne $direction || [regexp {^(clk_|rst_|scan_|test_)} [$port getName]]} {
+      continue
+    }
+    foreach iterm [[$port getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]
+          && [$iterm isOutputSignal] == ($direction eq "OUTPUT")} {
+        return [$master getName]
+      }
+    }
+  }
+  utl::error FLW 977 "No buffered [string tolower $direction] port to take the buffer kind from."
+}
+
+# A buffer of that kind at a port, named after it
+proc port_buffer_insert {bterm kind stem} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $kind -net [[$bterm getNet] getName] \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+    -buffer_name ${stem}_buffer -net_name ${stem}_net
+  utl::info FLW 978 "[$bterm getName] buffered with $kind."
+}
+
 # The chains take over the scan outputs from their tie cells after the ports
 # were buffered, so the last flop would drive its port itself; in the
 # partition that left four scan outputs without the port buffer that every
-# other output has (sign-off of run fbc_dec on 6_final). Each of these ports
-# gets a buffer of the kind that the other outputs have, at the port.
-set port_buffer ""
-foreach port [$block getBTerms] {
-  if {[$port getIoType] ne "OUTPUT" || [string match scan_out* [$port getName]]} {
-    continue
-  }
-  set driver [[$port getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set port_buffer [[[$driver getInst] getMaster] getName]
-    break
-  }
-}
-if {$port_buffer eq ""} {
-  utl::error FLW 977 "No buffered output port to take the buffer kind from."
-}
+# other output has (sign-off of run fbc_dec on 6_final). The chains' first
+# flops take the scan inputs' nets themselves, and the buffer that a port had
+# fed the first stitching's flop is removed once it loses that load: in run
+# top-11 scan_in[35] reached u_reg_front.request_wdata[7]'s SI with no buffer
+# between (sign-off, electrical port_buffers). Each scan output not driven
+# by a buffer, and each scan input whose net reaches a cell other than a
+# buffer, gets a buffer of the kind that the other ports have, at the port.
+set output_buffer [port_buffer_kind OUTPUT]
+set input_buffer [port_buffer_kind INPUT]
 foreach port {32 33 34 35} {
   set bterm [$block findBTerm "scan_out\[$port\]"]
-  set net [$bterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    port_buffer_insert $bterm $output_buffer scan_out_$port
   }
-  set box [$bterm getBBox]
-  set location [list [expr {[$box xCenter] / double([$block getDbUnitsPerMicron])}] \
-                     [expr {[$box yCenter] / double([$block getDbUnitsPerMicron])}]]
-  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location \
-    -buffer_name scan_out_buffer_$port -net_name scan_out_net_$port
-  utl::info FLW 978 "scan_out\[$port\] buffered with $port_buffer."
+  set bterm [$block findBTerm "scan_in\[$port\]"]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      port_buffer_insert $bterm $input_buffer scan_in_$port
+      break
+    }
+  }
 }
 
-# Clock gates whose registers clock far from the registers' mean move to
-# tree nets of the right arrival (port_clock.tcl)
-estimate_parasitics -placement
-source flow/tapir_fbc/port_clock.tcl
-gate_clock_balance slow
+# The clock gates are not moved here (gate_clock_balance, port_clock.tcl):
+# on the placement estimate it cost hold buffers and setup, in run top-11
+# 5,127 hold buffers and -10.4 ps against 3,951 and +0.30 ps without it
+# (build/v11b), and in build/v12a 5,569 and -10.2 ps against 4,235 and
+# -1.5 ps (build/v12b); after routing the gated branches moved by up to
+# 73 ps from their estimate anyway. The ECO round moves them on the
+# extracted parasitics.
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement -max_displacement {27 45}

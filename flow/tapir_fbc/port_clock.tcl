@@ -219,7 +219,9 @@ proc port_clock_balance {scene {limit 30.0} {window 12.0} {reach 100.0} {max_pin
 # same tree within 150 um, whose arrival puts that mean nearest the
 # registers' mean, within 12 ps of it, and which drives fewer than 40 pins.
 # The partition branch and the register tree's delay chain are not taken.
-# gate_clock_balance returns the nets whose pins changed.
+# gate_clock_balance returns the nets whose pins changed. The ECO round runs
+# it on the extracted parasitics; run top-11 ran it after the tree, on the
+# placement estimate, where it did more harm than good (clock.tcl).
 proc gate_clock_balance {scene {limit 25.0} {window 12.0} {reach 150.0} {max_pins 40}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

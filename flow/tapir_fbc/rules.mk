@@ -72,8 +72,7 @@ orfs_top_route = $(call orfs,tapir_fbc) DESIGN_CONFIG=flow/tapir_fbc/config_rout
 tapir_fbc-cts: tapir_fbc-place-stage
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.cts $(call results,tapir_fbc)/4_cts.odb \
 	  -- $(STAMPS)/tapir_fbc.place flow/tapir_fbc/config_route.mk flow/tapir_fbc/clock_pre.tcl \
-	     flow/tapir_fbc/clock.tcl flow/tapir_fbc/scan_ends.tcl flow/tapir_fbc/port_clock.tcl \
-	     scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/trunks.tcl $(TOP_SDCS) \
+	     flow/tapir_fbc/clock.tcl flow/tapir_fbc/scan_ends.tcl flow/tapir_fbc/trunks.tcl $(TOP_SDCS) \
 	  -- $(orfs_top_route) do-4_1_cts do-4_cts
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=4_cts
 	@$(MAKE) --no-print-directory tapir_fbc-logic

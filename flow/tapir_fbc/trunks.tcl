@@ -23,8 +23,17 @@
 # jog west to their pins in the channel above their own partition. Each
 # buffer or inverter on a chain from such a pin moves to its lane's x and
 # keeps its y, when it lies within the pin's column or the centre channel,
-# less than 100 um from its lane, and does not land on a partition; the
-# legalizer that follows finds it a site. Other cells stay where they are.
+# or in the north strip, less than 100 um from its lane, and does not land
+# on a partition; the legalizer that follows finds it a site. Other cells
+# stay where they are. The north strip counts since run top-11: the east
+# column's trunk heads sit at x 164 to 227 um, west of the column, and their
+# first repeaters stayed there (u_dec0/rt_data[3]'s at x 218.2 um, 28 um
+# west of its pin), while the west column's heads lie within their column
+# and moved already. With the north strip counted (build/v12a, global
+# route) the overflows fell from 947 to 882 and those on M7 from 111 to 53,
+# but the centre channel beside the west partitions' pix_ pins, where run
+# top-11's detailed router left 1,187 of its 1,191 violations, kept about
+# as many, and the east column's trunk nets still cross it there.
 # Sourced by strips_release.tcl before detailed placement, where it defines
 # trunk_align for the placement repair (place_repair.tcl), and again in the
 # clock-tree stage (clock.tcl).
@@ -92,6 +101,7 @@ proc trunk_align {} {
   set lane [expr {15 * $dbu}]
   set reach [expr {100 * $dbu}]
   set halo $dbu
+  set north_edge [expr {int(round([lindex [dict get $plan north_strip] 0] * $dbu))}]
   set row_y {}
   foreach y [dict get $plan row_y] {
     lappend row_y [expr {int(round($y * $dbu))}]
@@ -146,7 +156,9 @@ proc trunk_align {} {
           set center [expr {([$box xMin] + [$box xMax]) / 2}]
           set new_x0 [expr {$target - ([$box xMax] - [$box xMin]) / 2}]
           set new_x1 [expr {$new_x0 + [$box xMax] - [$box xMin]}]
-          if {$center < $column_x0 || $center > $column_x1 || abs($target - $center) > $reach
+          set in_column [expr {$center >= $column_x0 && $center <= $column_x1}]
+          set in_north [expr {[$box yMin] >= $north_edge}]
+          if {!($in_column || $in_north) || abs($target - $center) > $reach
               || [trunk_on_partition $new_x0 [$box yMin] $new_x1 [$box yMax] $partitions]} {
             continue
           }
