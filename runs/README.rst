@@ -216,3 +216,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 2,108 after the router
      - 43,896 cells, 7,749.7 um2 after the tree
      - tapir_fbc_10_chain_midpoint.rst
+   * - top-11
+     - tapir_fbc
+     - writeback encoder, AXI write slices and register block in a north-strip region east of x = 260 um; clock gates moved after the tree (taken back after the run); route, GDS and the whole sign-off with the deck (build/flow, build/signoff/tapir_fbc_t11); run top-10's ECO round stopped in detailed routing on DRT-1231
+     - −436.7 (routed, sign-off)
+     - −11,870 (sign-off, 162 endpoints)
+     - −92.8
+     - 947 after 10 rounds
+     - 1,191 after the router
+     - 7,810.8 um2 (sign-off, routed)
+     - tapir_fbc_11_northeast.rst

@@ -2,15 +2,15 @@
 
 Tapir-FBC is the lossless framebuffer compression codec of a mobile application processor's display path, in ASAP7 at 1066.7 MHz. It decodes eight compressed display layers for the compositor and encodes one writeback surface, through one 256-bit AXI4 master. It is built as eight copies of one hardened layer decoder partition (`fbc_dec`) and a top level (`tapir_fbc`) with the AXI master, the read arbiter and return distribution, the writeback encoder, the link slices and a register port.
 
-![The routed top level: eight partitions in two columns, north, east and south strips, keep-out at the southwest corner, the detailed router's violations marked in the east strip beside the north row and in the centre channel](runs/img/tapir_fbc_10_route.png)
+![The routed top level: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the detailed router's violations marked in the centre channel](runs/img/tapir_fbc_11_route.png)
 
-The routed top level (run top-10, build/flow): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip for the AXI master, the east strip for the link slices and the writeback encoder, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the 2,108 violations that the detailed router left after eight rounds: in the east strip beside the north row, where the north row's two link slices, the writeback encoder's writer and hold buffers crowd, and in the centre channel where each west partition's link turns down to the channel below it.
+The routed top level (run top-11, build/flow): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the 1,191 violations that the detailed router left after eight rounds, 1,187 of them in the centre channel beside the west partitions' `pix_` pins in rows 0 to 2; the east strip has none (1,493 in run top-10).
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10, build/signoff/fbc_dec). The top is routed to GDS (run top-10), and its whole sign-off, with the deck, gives `SIGNOFF OPEN tapir_fbc` (build/signoff/tapir_fbc_t10): 22 checks pass, among them equivalence, the RTL match, the gate-level simulation, power, crossings, structure, grid, mutants, levels and goals; setup, hold, slew, clock skew and slew, IR drop, LVS (shorts), routing and DRC miss, and signoff/pending lists each with its figure. No ECO round was run on this route.
+The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10, build/signoff/fbc_dec). The top is routed to GDS (run top-11), and its whole sign-off, with the deck, gives `SIGNOFF OPEN tapir_fbc` (build/signoff/tapir_fbc_t11): 22 checks pass, among them equivalence, the RTL match, the gate-level simulation, power, crossings, structure, grid, mutants, levels and goals; setup, hold, slew, clock skew and slew, IR drop (a `tool:` row, below), LVS (shorts), routing and DRC miss, and signoff/pending lists each with its figure. No ECO round has a routed result: the first, on run top-10's route, stopped in detailed routing on `DRT-1231`.
 
 ## Targets and results
 
-The figures come from the runs named in the last column (records in runs/). Runs top-9 and top-10 are built on the frozen RTL (commit ac8d381), earlier top runs on older RTL, and the partition's RTL has not changed since a3c4ea3. Routed figures are extracted, at the slow corner for setup and the fast corner for hold, with 5% derates and the specification's uncertainty.
+The figures come from the runs named in the last column (records in runs/). Runs top-9 to top-11 are built on the frozen RTL (commit ac8d381), earlier top runs on older RTL, and the partition's RTL has not changed since a3c4ea3. Routed figures are extracted, at the slow corner for setup and the fast corner for hold, with 5% derates and the specification's uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,18 +32,20 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Partition static IR drop | 1.0% | 0.30% VDD, 0.47% VSS (1.12% VDD before the first ECO round) | sign-off, run dec-10 |
 | Partition DRC, LVS, equivalence | clean | pass (the deck on 36 of 161 windows, sign-off's sampling) | sign-off, run dec-10 |
 | Partition data slew | 320 ps | 0 pins over, worst 317.3 ps at SS (22 pins, worst 601.5 ps, after the first ECO round) | sign-off, runs dec-8 and dec-10 |
-| Top setup and hold after the clock tree | 0 ps | −68.61 ps, +4.65 ps (estimates; the setup miss is `axi_wready` into the W slice's clock gate, which sits 250 ps up the tree); 3,590 hold buffers (6,439 in run top-9) with the register tree's delay chain aimed at both corners | run top-10 (build/flow) |
-| Top global route | no overflow | 1,103 overflows (1,182 in run top-9), 639 of them in the east strip beside the north row | run top-10 |
-| Top detailed route | clean | 2,108 violations after eight rounds (1,299 shorts): 1,493 in the east strip beside the north row (1,917 in run top-9), 101 beside the other rows, 514 in the centre channel | run top-10 |
-| Top routed setup and hold | 0 ps | −133.3 ps at SS (94 endpoints, TNS −2,318 ps against −6,878 ps in run top-9; a return trunk bit into `u_dec6` whose repeaters see 462.6 ps of slew); hold −51.0 ps at FF (983 endpoints; the worst are partition outputs into the arbiter's gated request registers), −35.9 ps at TT, −20.8 ps at SS | sign-off, run top-10 (build/signoff/tapir_fbc_t10) |
-| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | 308 pins over at SS (worst 594.4 ps); port register skew 61.9 ps at SS (37 of 1,935); clock slew 155.3 ps on 45 pins at TT | sign-off, run top-10 |
-| Top LVS, equivalence, RTL match | clean | 48 shorts, one of them VDD to VSS; equivalence and the RTL match pass | sign-off, run top-10 |
-| Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist | sign-off, runs top-9 and top-10 |
-| Top power, IR drop, DRC | 2.0%; clean | 243.2 mW; VDD 3.07%, VSS 2.77%, both at a partition's centre node and the same as run top-9's; the top's own cells at most 1.70% and 1.42%; the deck fails 10 rules with 192 markers, 185 of them beside the north row (368 of 1,836 windows; run top-9's GDS: 13 rules) | sign-off, runs top-10 and top-9 (build/signoff/tapir_fbc_t9_drc) |
-| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-10's routed netlist (build/scan/t10) | `make scan-shift-*`, integration notes |
-| Flat timing across the hierarchy | 0 ps | func setup −201.3 ps (into `u_dec6`, 68.0 ps worse than through the view) and hold −44.4 ps at SS, setup +117.4 ps and hold −67.7 ps at FF; shift hold −44.4 ps (SS) and −67.7 ps (FF); worst hold inside a copy +8.9 ps | `make flat-timing`, run top-10 with dec-10 (build/flat) |
+| Top setup and hold after the clock tree | 0 ps | −10.4 ps and +5.0 ps in the stage's own repair (placement estimates; the setup miss is `axi_wready` into the W slice's clock gate, which sits early because its branch is deep); 5,127 hold buffers with the clock gates moved after the tree, 3,951 and +0.30 ps without that move (build/v11b); run top-10: −68.61 ps, 3,590 hold buffers | run top-11 (build/flow) |
+| Top global route | no overflow | 947 overflows (1,103 in run top-10), none in the east strip (639), most in the centre channel; 1,102,882 um of wire (1,314,035) | run top-11 |
+| Top detailed route | clean | 1,191 violations after eight rounds (986 shorts; 2,108 in run top-10): 1,187 in the centre channel beside the west partitions' `pix_` pins, none in the east strip (1,493) | run top-11 |
+| Top routed setup and hold | 0 ps | −436.7 ps at SS (162 endpoints, TNS −11.87 ns; run top-10 −133.3 ps): return trunk bits into `u_dec6` and `u_dec4` whose nets detour through the centre channel (97.4 fF, 1,346.8 ps of slew); hold −92.8 ps at FF (1,064 endpoints), −87.3 ps at TT, −77.3 ps at SS (run top-10 −51.0 ps at FF) | sign-off, run top-11 (build/signoff/tapir_fbc_t11) |
+| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | 320 pins over at SS (worst 1,478 ps, on the trunk's detours); port register skew 104.5 ps at SS (484 of 1,933; run top-10 61.9 ps, 37), the gated branches having moved by up to 73 ps from their tree-stage estimate; clock slew 143.5 ps on 3 pins at TT (155.3 ps on 45); `scan_in[35]` without a port buffer | sign-off, run top-11 |
+| Top LVS, equivalence, RTL match | clean | 18 shorts (48 in run top-10), one of them VDD to VSS; equivalence and the RTL match pass | sign-off, run top-11 |
+| Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist | sign-off, runs top-10 and top-11 |
+| Top power, IR drop, DRC | 2.0%; clean | 242.8 mW; sign-off's IR: VDD 3.07%, VSS 2.77%, at a partition's centre node, where it draws each partition's power (`tool:` row); with the power spread over each partition's supply landings (`scripts/ir/spread`): VDD 1.24%, VSS 1.33% (run top-10: 1.26% and 1.46%); the deck fails 2 rules with 10 markers, all on the east column's west edge below row 0 (run top-10: 10 rules, 192 markers; 368 of 1,836 windows) | sign-off, run top-11; build/ir_spread/t11 |
+| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-11's routed netlist (build/scan/t11) | `make scan-shift-*`, integration notes |
+| Flat timing across the hierarchy | 0 ps | func setup −502.2 ps (into `u_dec6`, 65.5 ps worse than through the view) and hold −77.3 ps at SS, setup −158.8 ps and hold −92.8 ps at FF; shift hold −77.3 ps (SS) and −92.8 ps (FF); worst hold ending inside a copy −13.6 ps at FF, on a path into it (run top-10: −201.3, −44.4, +117.4, −67.7 and +8.9 ps) | `make flat-timing`, run top-11 with dec-10 (build/flat) |
 
 ## Status
+
+Closed in run top-11: the east strip beside the north row, where run top-10 left 1,493 of its 2,108 routing violations: the writeback encoder, the AXI write slices, the writeback input slice and the register block now share a region in the north strip east of x = 260 um (`strips.tcl`), the east strip holds the links alone, and the router leaves nothing there; LVS shorts fell from 48 to 18 and the deck's failing rules from 10 to 2; a chain that the tree's stitching would end on a synchronizer's first stage gets that flop at its head (`scan_ends.tcl`, after `FLW-0976` stopped the trial build/v11a); the top's IR row is a `tool:` row with `scripts/ir/spread` standing in (VDD 1.24%, VSS 1.33%). Taken back after the run, each with its trial: the clock gate moves after the tree, which cost hold buffers and setup on the placement estimate (build/v11b and build/v12b without it). Not closed by it: the timing after routing got worse (setup −436.7 ps, hold −92.8 ps, port skew 104.5 ps), on the return trunk's detours through the centre channel and on the gated branches' move after routing; runs/tapir_fbc_11_northeast.rst has the figures.
 
 Closed in run top-10: the register tree's delay chain aims at the middle of each partition view's clock tree paths at both corners (5 stages for 8), and the clock-tree stage's hold buffers fell from 6,439 to 3,590 and the routed setup TNS from −6,878 to −2,318 ps; the top's whole sign-off, deck included, has run (`SIGNOFF OPEN`: every failing check is on the pending list); the gap between flat timing and the partition's view is explained: the view gives scalar setup constraints, and the top drives `u_dec6/rt_data[206]` at 222.9 ps of slew. Four other places for the writeback encoder were tried and were worse (north strip, south strip, a region below the north row's band, the writer alone in the north strip); `strips.tcl` says why.
 
@@ -57,7 +59,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: a clean route of the top (2,108 violations: the east strip beside the north row, where the writeback encoder's writer, the north row's two link slices and hold buffers crowd, and the centre channel beside the west partitions' `pix_` pins; four other places for the encoder were tried in run top-10 and were worse); an ECO round on the routed top (`make tapir_fbc-eco`, now stopping after eight routing rounds; not run on run top-10's route), and the return trunks into the south row, whose repeaters see up to 462.6 ps of slew after routing; hold at the fast corner out of the partitions into the arbiter's gated request registers, whose branch clocks late, and the partition branch's clock estimate, up to 30.8 ps later than after extraction at FF; the W slice's clock gates, whose enables come from `axi_wready` and which sit 250 ps up the tree; the IR drop at the partitions' centre nodes (3.07% VDD, 2.77% VSS, unchanged from run top-9, while the top's own cells see at most 1.70%), where sign-off feeds each partition through one node; the clock slew at TT; the partitions' inputs driven slowly (`u_dec6/rt_data[206]` at 222.9 ps of slew), where the views' scalar setup constraints read the return trunk into `u_dec6` 68.0 ps better than flat timing; `make signoff` end to end; revision B and the hand-off views.
+Open: a clean route of the top (1,191 violations in the centre channel beside the west partitions' `pix_` pins in rows 0 to 2, where the east column's return trunk, the requests into the arbiter and the cfg bus spill from M7 over the east column and cross the west links' turn; moving the trunk heads into their lanes, in commit fd814ef, cut the global route's M7 overflows from 111 to 53 in build/v12a but left the channel about as it was); an ECO round with a routed result (run top-10's stopped in its third routing round on `DRT-1231`, pins without an access point; the known workaround, taking those pins' nets' wires off too and routing again, is not in `eco.tcl` yet), which would repair the trunk's detoured nets (1,346.8 ps of slew) and move the clock gates and port leaves on the extracted parasitics (port skew 104.5 ps); the W slice's clock gates, whose enables come from `axi_wready` and which sit early because their branches are deep; hold at the fast corner (−92.8 ps); the partition branch's clock estimate; the partitions' inputs driven slowly, where the views' scalar setup constraints read the trunk into `u_dec6` 65.5 ps better than flat timing; more detailed-routing rounds, whose last ones took under two minutes each; `make signoff` end to end; revision B and the hand-off views.
 
 ## Layout of the repository
 
