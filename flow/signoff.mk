@@ -172,8 +172,9 @@ check-spread-bad:
 	! scripts/ir/spread --bad --odb $(IR_SPREAD_ODB) --top $(IR_SPREAD_TOP) \
 	  --fbc_dec $(SIGNOFF_DIR)/fbc_dec --out $(TARGETS_DIR)/ir_spread_bad > $(TARGETS_DIR)/ir_spread_bad.txt
 	@cat $(TARGETS_DIR)/ir_spread_bad.txt
-	grep -q "^FAIL VDD: " $(TARGETS_DIR)/ir_spread_bad.txt
-	@echo "check-spread-bad: the concentrated draw was found"
+	grep -Eq "^FAIL VDD: [0-9.]+% " $(TARGETS_DIR)/ir_spread_bad.txt
+	grep -Eq "^FAIL VSS: [0-9.]+% " $(TARGETS_DIR)/ir_spread_bad.txt
+	@echo "check-spread-bad: the concentrated draw was found on both nets"
 
 # A partition drop over its share, and a top run without a drop figure
 check-share-bad:
