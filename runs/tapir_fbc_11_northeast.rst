@@ -139,7 +139,9 @@ build/signoff/tapir_fbc_t11``, the whole sign-off with the deck
                       hold/func/FF -0.092755 ns, g_cfg[1].u_cfg_slice.south_rdata[10] to
                       north_addr[2]/SI, 1064 endpoints; TT -0.087316 (781), SS -0.077311 (598);
                       output_hold/func/FF -0.007892 ns (pix_data[678], 61);
-                      removal/shift/SS -0.009603 ns, TT -0.01028 ns (rst_reg_n)
+                      hold/shift: SS -0.077311, TT -0.087316, FF -0.092755 ns (the same paths);
+                      output_hold/shift/FF -0.002096 ns;
+                      removal/shift/SS -0.009603 ns, TT -0.01028 ns, FF -0.009809 ns (rst_reg_n)
    OPEN  electrical   slew/func/SS: 320 pins over, worst wire2633/A 1.478 ns; 110 at TT, 70 at FF;
                       port_buffers: scan_in[35]
    OPEN  clocks       port_skew/func/SS: 0.10451 ns, u_write.u_aw_slice.out_data[34], 484 of 1933;
