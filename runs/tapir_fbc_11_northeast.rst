@@ -260,8 +260,14 @@ What comes next
 
 - The centre channel beside the west partitions' ``pix_`` pins in rows 0
   to 2, where the east column's return trunk, the requests into the
-  arbiter and the cfg bus cross the west links' turn: M7 over the east
-  column's west end is full, and those nets spill into the channel.
+  arbiter and the cfg bus cross the west links' turn. In this run's global
+  route (``route.guide``), 197 guides cross y = 290 um in the centre
+  channel (140 on M7, 24 each on M3 and M5); of the 170 buffered nets among
+  them, 61 end on the arbiter's request registers, 55 are ``u_dec0``'s
+  trunk bits between their first repeater in the north strip and the one
+  in the channel below row 0, and 12 carry ``cfg_wdata``. Over the
+  columns' own lanes the load is even: 206 M7 guides cross y = 290 um over
+  each column's west end.
 - The return trunk's detours after routing (1,346.8 ps of slew on
   ``wire2690``) and the gated branches' move from their tree-stage
   estimate (port skew 104.5 ps): an ECO round on the extracted parasitics,
