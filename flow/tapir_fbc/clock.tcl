@@ -283,6 +283,10 @@ proc port_buffer_insert {bterm kind stem} {
 # between (sign-off, electrical port_buffers). Each scan output not driven
 # by a buffer, and each scan input whose net reaches a cell other than a
 # buffer, gets a buffer of the kind that the other ports have, at the port.
+# The stitching edited the netlist under the placement estimate, and
+# insert_buffer refuses to work on stale parasitics (EST-0104, the first
+# clock-tree run with this step), so they are estimated again first.
+estimate_parasitics -placement
 set output_buffer [port_buffer_kind OUTPUT]
 set input_buffer [port_buffer_kind INPUT]
 foreach port {32 33 34 35} {
