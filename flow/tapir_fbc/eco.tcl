@@ -1,10 +1,11 @@
-# ECO round on the routed top
+# ECO round on the routed top: repair
 # Repair works on the extracted parasitics of the routed database, and only
-# the nets that the round touched lose their wires. The detailed router then
-# routes them and goes on with what the first pass left until the database
-# is clean or ECO_ROUTE_END_ITERATION (rules.mk) ends its rounds. The
-# result is written as the fill stage of the eco flow variant, whose final
-# report and GDS the flow then makes as usual.
+# the nets that the round touched lose their wires. The repaired database,
+# with those nets' global routes as guides, is written as 6_0_eco_repair.odb;
+# eco_route.tcl routes it in a session of its own, so that a detailed route
+# that stops can start again from it (rules.mk). The result is written as the
+# fill stage of the eco flow variant, whose final report and GDS the flow
+# then makes as usual.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -24,23 +25,87 @@ read_sdc $::env(FLOW_SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
 
-# Clock gates, then port registers' leaves, to tree nets of the right
-# arrival (port_clock.tcl), on the extracted parasitics; their clock nets are
-# routed again below
-source flow/tapir_fbc/port_clock.tcl
-set clock_changed [gate_clock_balance slow]
-set clock_changed [dict merge $clock_changed [port_clock_balance slow]]
-
 # Cells and places before the round
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Global routes follow every edit, with M7 open over the partitions
+# Global routes follow every edit, with M7 open over the partitions. As in
+# the global-route stage, overflow is left to the detailed router: an ECO
+# round on run top-11 stopped at the end of the incremental route without
+# it (GRT-0116).
 remove_fillers
 source flow/tapir_fbc/grt_layers.tcl
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
+
+# Clock gates, then port registers' leaves, to tree nets of the right
+# arrival (port_clock.tcl), on the extracted parasitics; their clock nets are
+# routed again below. The moves come after the incremental global route has
+# started, so that it routes the nets that they change: made before it, they
+# left those nets' old guides in the database, and the detailed router
+# stopped on their drivers (DRT-0222, pins that no guide visits; an ECO
+# round on run top-11).
+source flow/tapir_fbc/port_clock.tcl
+set clock_changed [gate_clock_balance slow]
+set clock_changed [dict merge $clock_changed [port_clock_balance slow]]
+
+# Buffers that the moves left without a load
+# In an ECO round on run top-11 the moves took every load off tree buffers,
+# and the detailed router stopped on the outputs of five of them
+# (clkbuf_leaf_8, 9 and 17, delaybuf_45 and 46), which no guide visited
+# (DRT-0222). A buffer or inverter whose output reaches no pin and no port
+# is taken out with its output net, until none is left; the nets that fed
+# them are routed again.
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set fed {}
+  set removed 0
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        lappend dead $inst
+      }
+    }
+    if {[llength $dead] == 0} {
+      break
+    }
+    foreach inst $dead {
+      set input [[$inst findITerm A] getNet]
+      set net [[$inst findITerm Y] getNet]
+      utl::info FLW 997 "[$inst getName] drives no load: removed with [$net getName]."
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      if {$input ne "NULL"} {
+        dict set fed [$input getName] 1
+      }
+      incr removed
+    }
+  }
+  return [list $removed [dict keys $fed]]
+}
+lassign [remove_unloaded_buffers] removed fed_nets
+foreach name $fed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set clock_changed $name $net
+  }
+}
+# A moved net that was taken out is not routed again
+foreach name [dict keys $clock_changed] {
+  if {[$block findNet $name] eq "NULL"} {
+    set clock_changed [dict remove $clock_changed $name]
+  }
+}
 
 # Repair
 # Setup gets 5 ps of margin, since the rerouted nets move slack by a few ps.
@@ -62,7 +127,7 @@ detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # The wires of every net on a new, resized or moved cell are routed again
 set rerouted {}
@@ -90,12 +155,6 @@ dict for {name net} $rerouted {
 }
 utl::info FLW 970 "[dict size $rerouted] nets routed again."
 
-source flow/tapir_fbc/grt_layers_after.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Constraints do not change in routing: eco_route.tcl writes only the odb
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

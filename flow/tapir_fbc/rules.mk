@@ -107,10 +107,17 @@ tapir_fbc-grt: tapir_fbc-cts
 	  -- $(orfs_top_route) run RUN_SCRIPT=flow/tapir_fbc/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=5_1_grt
 
+# The detailed router's last round (config_route.mk stops it after its
+# eighth): in run top-11 rounds five to eight took under two minutes each
+# and still gained (1,360, 1,288, 1,211 and 1,191 violations left), so the
+# top's route runs eight rounds more (iterations 0 to 15).
+TOP_ROUTE_END_ITERATION ?= 15
+
 tapir_fbc-route: tapir_fbc-grt
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.route $(call results,tapir_fbc)/5_route.odb \
 	  -- $(STAMPS)/tapir_fbc.grt \
-	  -- $(orfs_top_route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(orfs_top_route) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
+	     do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 tapir_fbc-final: tapir_fbc-route
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.final $(call results,tapir_fbc)/6_final.gds \
@@ -131,10 +138,19 @@ TOP_ECO_RESULTS = $(BUILD)/results/asap7/tapir_fbc/eco
 # rounds six and seven), at about seven minutes a round on twelve threads.
 ECO_ROUTE_END_ITERATION ?= 7
 
+# The repaired top is routed in a session of its own (eco_route.tcl), so
+# that a route that stops on a pin without an access point (DRT-1231) can
+# start again with those pins' nets unrouted too (scripts/flow/eco_route_retry).
+# Each attempt is a whole detailed route.
+ECO_ROUTE_ATTEMPTS ?= 3
+
+# The routed top that the round starts from
+ECO_SOURCE ?= $(call results,tapir_fbc)
+
 .PHONY: tapir_fbc-eco tapir_fbc-eco-stage
 tapir_fbc-eco: tapir_fbc-final
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_ECO_RESULTS)/6_final.gds \
-	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
+	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl scripts/flow/eco_route_retry flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
 	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
 	  -- $(MAKE) --no-print-directory tapir_fbc-eco-stage
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
@@ -146,10 +162,13 @@ tapir_fbc-eco-stage:
 	@mkdir -p $(BUILD)/tapir_fbc/results
 	@rm -f $(TOP_ECO_RESULTS)/6_*
 	@$(orfs_top_route) run RUN_SCRIPT=flow/tapir_fbc/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco \
-	  ECO_SOURCE=$(call results,tapir_fbc) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
-	  > $(BUILD)/tapir_fbc/7_eco.log 2>&1 \
+	  ECO_SOURCE=$(ECO_SOURCE) > $(BUILD)/tapir_fbc/7_eco.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_eco.log; exit 1; }
-	@grep -h "FLW-097\|DRT-0199\|^\[INFO DRT-0198" $(BUILD)/tapir_fbc/7_eco.log || true
+	@grep -h "FLW-097" $(BUILD)/tapir_fbc/7_eco.log || true
+	@scripts/flow/eco_route_retry $(BUILD)/tapir_fbc/7_eco_route $(BUILD)/tapir_fbc/7_eco_access_pins.txt \
+	  $(ECO_ROUTE_ATTEMPTS) -- $(orfs_top_route) run RUN_SCRIPT=flow/tapir_fbc/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_route FLOW_VARIANT=eco ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
+	@grep -h "FLW-099\|DRT-0199" $(BUILD)/tapir_fbc/7_eco_route_*.log || true
 	@cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	@$(orfs_top_route) FLOW_VARIANT=eco do-6_report do-gds > $(BUILD)/tapir_fbc/7_eco_final.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_eco_final.log; exit 1; }
