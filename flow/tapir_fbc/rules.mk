@@ -147,7 +147,7 @@ ECO_ROUTE_ATTEMPTS ?= 3
 # The routed top that the round starts from
 ECO_SOURCE ?= $(call results,tapir_fbc)
 
-.PHONY: tapir_fbc-eco tapir_fbc-eco-stage
+.PHONY: tapir_fbc-eco tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route
 tapir_fbc-eco: tapir_fbc-final
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_ECO_RESULTS)/6_final.gds \
 	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl scripts/flow/eco_route_retry flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
@@ -158,13 +158,21 @@ tapir_fbc-eco: tapir_fbc-final
 	done
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=eco REPORT_STEM=7_eco
 
+# The round in two parts, so that a route that was stopped can start again
+# from the repaired database: make tapir_fbc-eco-route
 tapir_fbc-eco-stage:
+	@$(MAKE) --no-print-directory tapir_fbc-eco-repair
+	@$(MAKE) --no-print-directory tapir_fbc-eco-route
+
+tapir_fbc-eco-repair:
 	@mkdir -p $(BUILD)/tapir_fbc/results
 	@rm -f $(TOP_ECO_RESULTS)/6_*
 	@$(orfs_top_route) run RUN_SCRIPT=flow/tapir_fbc/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(ECO_SOURCE) > $(BUILD)/tapir_fbc/7_eco.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_eco.log; exit 1; }
 	@grep -h "FLW-097" $(BUILD)/tapir_fbc/7_eco.log || true
+
+tapir_fbc-eco-route:
 	@scripts/flow/eco_route_retry $(BUILD)/tapir_fbc/7_eco_route $(BUILD)/tapir_fbc/7_eco_access_pins.txt \
 	  $(ECO_ROUTE_ATTEMPTS) -- $(orfs_top_route) run RUN_SCRIPT=flow/tapir_fbc/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=7_eco_route FLOW_VARIANT=eco ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
