@@ -226,3 +226,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 1,191 after the router
      - 7,810.8 um2 (sign-off, routed)
      - tapir_fbc_11_northeast.rst
+   * - top-12
+     - tapir_fbc
+     - M7 over the partitions at its real capacity in the global route; sixteen detailed-routing rounds; scan inputs buffered; route, GDS and sign-off without the deck (build/flow, build/signoff/tapir_fbc_t12); its ECO round stopped in its third detailed-routing round on DRT-1231 and was started again by eco_route_retry
+     - −33.9 (routed, sign-off)
+     - −360.9 (sign-off, 28 endpoints)
+     - −40.5
+     - 248 after 10 rounds
+     - 36 after the router
+     - 7,762.0 um2 (sign-off, routed)
+     - tapir_fbc_12_m7.rst

@@ -2,11 +2,11 @@
 
 Tapir-FBC is the lossless framebuffer compression codec of a mobile application processor's display path, in ASAP7 at 1066.7 MHz. It decodes eight compressed display layers for the compositor and encodes one writeback surface, through one 256-bit AXI4 master. It is built as eight copies of one hardened layer decoder partition (`fbc_dec`) and a top level (`tapir_fbc`) with the AXI master, the read arbiter and return distribution, the writeback encoder, the link slices and a register port.
 
-![The routed top level: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the detailed router's violations marked in the centre channel](runs/img/tapir_fbc_11_route.png)
+![The routed top level: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the global route's over-capacity gcells marked on the rows' north edges](runs/img/tapir_fbc_12_route.png)
 
-The routed top level (run top-11, build/flow): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the 1,191 violations that the detailed router left after eight rounds, 1,187 of them in the centre channel beside the west partitions' `pix_` pins in rows 0 to 2; the east strip has none (1,493 in run top-10).
+The routed top level (run top-12, build/flow, before its ECO round): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity (248 overflows), most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 36 violations are too small to show; they lie at the partitions' `pix_` pins. (The marks in run top-11's picture, described there as the detailed router's violations, were the same global-route markers; that route's violations lay in the same centre channel.)
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10, build/signoff/fbc_dec). The top is routed to GDS (run top-11), and its whole sign-off, with the deck, gives `SIGNOFF OPEN tapir_fbc` (build/signoff/tapir_fbc_t11): 22 checks pass, among them equivalence, the RTL match, the gate-level simulation, power, crossings, structure, grid, mutants, levels and goals; setup, hold, slew, clock skew and slew, IR drop (a `tool:` row, below), LVS (shorts), routing and DRC miss, and signoff/pending lists each with its figure. No ECO round has a routed result: the first, on run top-10's route, stopped in detailed routing on `DRT-1231`.
+The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top's latest route is run top-12's, to GDS. Its sign-off without the deck and without the function checks (which judge the RTL and the benches) gives `SIGNOFF PARTIAL tapir_fbc` (build/signoff/tapir_fbc_t12): 14 checks pass, among them equivalence, the RTL match, power, crossings, structure and grid; setup at SS (−33.9 ps), hold (−40.5 ps), removal, slew, port skew and clock slew, IR drop (a `tool:` row, below), LVS (13 shorts) and routing (36 router violations) miss, and signoff/pending lists each with its figure. The last whole sign-off with the deck is run top-11's, `SIGNOFF OPEN tapir_fbc` (build/signoff/tapir_fbc_t11). No ECO round has a routed result: run top-12's stopped in its third detailed-routing round on `DRT-1231`, as run top-10's did, and its scripted restart was running when this was written.
 
 ## Targets and results
 
@@ -32,18 +32,20 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Partition static IR drop | 1.0% | 0.30% VDD, 0.47% VSS (1.12% VDD before the first ECO round) | sign-off, run dec-10 |
 | Partition DRC, LVS, equivalence | clean | pass (the deck on 36 of 161 windows, sign-off's sampling) | sign-off, run dec-10 |
 | Partition data slew | 320 ps | 0 pins over, worst 317.3 ps at SS (22 pins, worst 601.5 ps, after the first ECO round) | sign-off, runs dec-8 and dec-10 |
-| Top setup and hold after the clock tree | 0 ps | −10.4 ps and +5.0 ps in the stage's own repair (placement estimates; the setup miss is `axi_wready` into the W slice's clock gate, which sits early because its branch is deep); 5,127 hold buffers with the clock gates moved after the tree, 3,951 and +0.30 ps without that move (build/v11b); run top-10: −68.61 ps, 3,590 hold buffers | run top-11 (build/flow) |
-| Top global route | no overflow | 947 overflows (1,103 in run top-10), none in the east strip (639), most in the centre channel; 1,102,882 um of wire (1,314,035) | run top-11 |
-| Top detailed route | clean | 1,191 violations after eight rounds (986 shorts; 2,108 in run top-10): 1,187 in the centre channel beside the west partitions' `pix_` pins, none in the east strip (1,493) | run top-11 |
-| Top routed setup and hold | 0 ps | −436.7 ps at SS (162 endpoints, TNS −11.87 ns; run top-10 −133.3 ps): return trunk bits into `u_dec6` and `u_dec4` whose nets detour through the centre channel (97.4 fF, 1,346.8 ps of slew); hold −92.8 ps at FF (1,064 endpoints), −87.3 ps at TT, −77.3 ps at SS (run top-10 −51.0 ps at FF) | sign-off, run top-11 (build/signoff/tapir_fbc_t11) |
-| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | 320 pins over at SS (worst 1,478 ps, on the trunk's detours); port register skew 104.5 ps at SS (484 of 1,933; run top-10 61.9 ps, 37), the gated branches having moved by up to 73 ps from their tree-stage estimate; clock slew 143.5 ps on 3 pins at TT (155.3 ps on 45); `scan_in[35]` without a port buffer | sign-off, run top-11 |
-| Top LVS, equivalence, RTL match | clean | 18 shorts (48 in run top-10), one of them VDD to VSS; equivalence and the RTL match pass | sign-off, run top-11 |
+| Top setup and hold after the clock tree | 0 ps | −1.5 ps and +5.0 ps in the stage's own repair (placement estimates; the miss is `axi_wready` into the W slice's clock gate, which sits early because its branch is deep), 4,235 hold buffers; run top-11, with the clock gates moved after the tree: −10.4 ps, 5,127 | run top-12 (build/flow) |
+| Top global route | no overflow | 248 overflows, 26 of them in the centre channel (947 in run top-11); 1,052,906 um of wire (1,102,882): M7 over the partitions at its real capacity (`grt_layers.tcl`); the same tree without that gave 851 overflows (build/v12g) | run top-12 |
+| Top detailed route | clean | 36 violations after sixteen rounds (31 shorts), all on M6 and M7 at the partitions' `pix_` pins and edges (run top-11: 1,191 after eight, 1,187 in the centre channel); 963,001 um of wire | run top-12 |
+| Top routed setup and hold | 0 ps | before the ECO round: setup −33.9 ps at SS (28 endpoints, in the writeback writer; −30.0 ps into `u_dec6`), met at TT and FF; hold −37.2 ps at SS, −39.1 ps at TT, −40.5 ps at FF (1,204 endpoints, trunk bits into the arbiter's request registers' scan inputs); removal −10.9 to −11.9 ps on `rst_reg_n` in shift mode; output setup and hold met (run top-11: −436.7 ps setup, −92.8 ps hold) | sign-off, run top-12 (build/signoff/tapir_fbc_t12) |
+| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | before the ECO round: 246 pins over at SS (worst 668.4 ps), 45 at TT, 41 at FF (run top-11: 320, worst 1,478 ps); port register skew 77.3 ps at SS (84 of 1,933), 63.3 ps at TT, 60.3 ps at FF (run top-11: 104.5 ps, 484); clock slew 110.7 ps at TT on 2 pins; the scan inputs now have port buffers | sign-off, run top-12 |
+| Top LVS, equivalence, RTL match | clean | 13 shorts, none between supplies (run top-11: 18, one VDD to VSS), from the router's last violations at the `pix_` pins; equivalence and the RTL match pass | sign-off, run top-12 |
 | Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist | sign-off, runs top-10 and top-11 |
-| Top power, IR drop, DRC | 2.0%; clean | 242.8 mW; sign-off's IR: VDD 3.07%, VSS 2.77%, at a partition's centre node, where it draws each partition's power (`tool:` row); with the power spread over each partition's supply landings (`scripts/ir/spread`): VDD 1.24%, VSS 1.33% (run top-10: 1.26% and 1.46%); the deck fails 2 rules with 10 markers, all on the east column's west edge below row 0 (run top-10: 10 rules, 192 markers; 368 of 1,836 windows) | sign-off, run top-11; build/ir_spread/t11 |
-| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-11's routed netlist (build/scan/t11) | `make scan-shift-*`, integration notes |
-| Flat timing across the hierarchy | 0 ps | func setup −502.2 ps (into `u_dec6`, 65.5 ps worse than through the view) and hold −77.3 ps at SS, setup −158.8 ps and hold −92.8 ps at FF; shift hold −77.3 ps (SS) and −92.8 ps (FF); worst hold ending inside a copy −13.6 ps at FF, on a path into it (run top-10: −201.3, −44.4, +117.4, −67.7 and +8.9 ps) | `make flat-timing`, run top-11 with dec-10 (build/flat) |
+| Top power, IR drop, DRC | 2.0%; clean | 242.2 mW; sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same with version 1.6d); with the power spread over each partition's supply landings (`scripts/ir/spread`): VDD 1.31%, VSS 1.17% (build/ir_spread/t12; run top-11: 1.24% and 1.33%); the deck was not run on run top-12 before its ECO round (run top-11: 2 rules, 10 markers) | sign-off, runs top-11 and top-12 |
+| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-12's routed netlist before its ECO round (build/scan/t12; run top-11 the same) | `make scan-shift-*`, integration notes |
+| Flat timing across the hierarchy | 0 ps | before the ECO round: func setup −82.4 ps (into `u_dec6`) and hold −37.2 ps at SS, setup +136.6 ps and hold −48.4 ps at FF; shift hold −37.2 ps (SS) and −60.7 ps (FF); the worst hold ending inside a copy +7.6 ps (run top-11: −502.2, −77.3, −158.8, −92.8 and −13.6 ps) | `make flat-timing`, run top-12 with dec-10 (build/flat) |
 
 ## Status
+
+Closed in run top-12: the centre channel's congestion and the trunk's detours. The global router halves a transition layer's capacity over a macro's obstruction on the layer below; M7 is one (its vias' M7 shapes are 0.84 of its pitch), so over the partitions M7 had half its tracks and the east column's trunk spilled into the centre channel and came back across the partitions' edges on M6. `grt_layers.tcl` gives M7 its capacity back there: 248 overflows against 851 on the same tree, and the detailed router, now sixteen rounds, left 36 violations against 1,191; setup before the ECO round went from −436.7 to −33.9 ps, and slew from 1,478 to 668 ps at worst. The ECO round routes in a session of its own from the repaired database and starts again on `DRT-1231` (`eco_route.tcl`, `scripts/flow/eco_route_retry`); its clock moves come after the incremental route has started and buffers left without a load are taken out (an attempt on run top-11 stopped on `DRT-0222` without that). The scan inputs have port buffers. runs/tapir_fbc_12_m7.rst has the figures.
 
 Closed in run top-11: the east strip beside the north row, where run top-10 left 1,493 of its 2,108 routing violations: the writeback encoder, the AXI write slices, the writeback input slice and the register block now share a region in the north strip east of x = 260 um (`strips.tcl`), the east strip holds the links alone, and the router leaves nothing there; LVS shorts fell from 48 to 18 and the deck's failing rules from 10 to 2; a chain that the tree's stitching would end on a synchronizer's first stage gets that flop at its head (`scan_ends.tcl`, after `FLW-0976` stopped the trial build/v11a); the top's IR row is a `tool:` row with `scripts/ir/spread` standing in (VDD 1.24%, VSS 1.33%). Taken back after the run, each with its trial: the clock gate moves after the tree, which cost hold buffers and setup on the placement estimate (build/v11b and build/v12b without it). Not closed by it: the timing after routing got worse (setup −436.7 ps, hold −92.8 ps, port skew 104.5 ps), on the return trunk's detours through the centre channel and on the gated branches' move after routing; runs/tapir_fbc_11_northeast.rst has the figures.
 
@@ -59,7 +61,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: a clean route of the top (1,191 violations in the centre channel beside the west partitions' `pix_` pins in rows 0 to 2, where the east column's return trunk, the requests into the arbiter and the cfg bus spill from M7 over the east column and cross the west links' turn; moving the trunk heads into their lanes, in commit fd814ef, cut the global route's M7 overflows from 111 to 53 in build/v12a but left the channel about as it was); an ECO round with a routed result (run top-10's stopped in its third routing round on `DRT-1231`, pins without an access point; the known workaround, taking those pins' nets' wires off too and routing again, is not in `eco.tcl` yet), which would repair the trunk's detoured nets (1,346.8 ps of slew) and move the clock gates and port leaves on the extracted parasitics (port skew 104.5 ps); the W slice's clock gates, whose enables come from `axi_wready` and which sit early because their branches are deep; hold at the fast corner (−92.8 ps); the partition branch's clock estimate; the partitions' inputs driven slowly, where the views' scalar setup constraints read the trunk into `u_dec6` 65.5 ps better than flat timing; more detailed-routing rounds, whose last ones took under two minutes each; `make signoff` end to end; revision B and the hand-off views.
+Open: a clean route of the top (36 router violations and 13 LVS shorts at the partitions' `pix_` pins, where repeater nets of the trunk meet the links' `in_data` nets on M6); hold at every corner (−40.5 ps at FF before the ECO round) and the removal check on `rst_reg_n` in shift mode (−11.9 ps), which no hold repair so far has mended (runs top-9 to top-12); port register skew (77.3 ps at SS) and the W slice's clock gates, whose enables come from `axi_wready` and which sit early because their branches are deep; the partitions' inputs driven slowly, where the views' scalar setup constraints read the trunk into `u_dec6` better than flat timing (−30.0 against −82.4 ps); `make signoff` end to end from a clean checkout, which rebuilds the partition as well (its floorplan inputs changed with `flow/lib/scan.tcl` in commit 82faaa7) and has not been run; revision B and the hand-off views.
 
 ## Layout of the repository
 
@@ -80,7 +82,7 @@ Open: a clean route of the top (1,191 violations in the centre channel beside th
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 
-Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its checks cannot serve this design: at the top, its `ir` check draws each hardened partition's whole power from the top's grid at the partition's centre, so the drop it reports (3.07% VDD in run top-10) is that of one node, which no partition draws from. That row of signoff/pending stays open with a reason that starts with `tool:`, and `scripts/ir/spread` stands in for it: it solves each supply net in OpenROAD with the top's cells at their sign-off power and each partition's power spread over the top's M6-M7 landings on its supply straps, and holds the worst drop to the top's 2.0% share (`make signoff` runs it as `ir-spread`; `make check-spread-bad` puts each partition's power at one landing and must fail).
+Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its checks cannot serve this design: at the top, its `ir` check draws each hardened partition's whole power from the top's grid at the partition's centre, so the drop it reports (3.07% VDD in run top-10) is that of one node, which no partition draws from. That row of signoff/pending stays open with a reason that starts with `tool:`, and `scripts/ir/spread` stands in for it: it solves each supply net in OpenROAD with the top's cells at their sign-off power and each partition's power spread over the top's M6-M7 landings on its supply straps, and holds the worst drop to the top's 2.0% share (`make signoff` runs it as `ir-spread`; `make check-spread-bad` puts each partition's power at one landing and must fail). Sign-off version 1.6d, run again on run top-11's route, gives the same figures (build/signoff/ir_retry_t11).
 
 ## Use
 
@@ -90,6 +92,7 @@ Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its che
 | `make fbc_dec-place` | The partition through placement; later stages are `fbc_dec-cts`, `fbc_dec-route`, `fbc_dec-final` |
 | `make fbc_dec-eco fbc_dec-views` | The two ECO rounds on the routed partition, then its views (one corner a session) and GDS for the top |
 | `make tapir_fbc-place` | The top level through placement, with the partition's views; later stages are `tapir_fbc-cts`, `tapir_fbc-grt`, `tapir_fbc-route`, `tapir_fbc-final` |
+| `make tapir_fbc-eco` | The ECO round on the routed top (`tapir_fbc-eco-repair`, then `tapir_fbc-eco-route`, which starts again from the repaired database), published as 7_eco.*, which sign-off reads |
 | `make signoff` | Every level to GDS, the sign-off of both levels and the project's own checks, with a summary in build/signoff/summary.txt (hours) |
 | `make scan-shift-fbc_dec scan-shift-tapir_fbc flat-timing clock-skew` | The scan shift simulation, flat timing and clock report, each also run by `make signoff` |
 | `python3 model/fbc_model.py --selftest` | The reference model's own test |
