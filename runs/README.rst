@@ -228,7 +228,7 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - tapir_fbc_11_northeast.rst
    * - top-12
      - tapir_fbc
-     - M7 over the partitions at its real capacity in the global route; sixteen detailed-routing rounds; scan inputs buffered; route, GDS and sign-off without the deck (build/flow, build/signoff/tapir_fbc_t12); its ECO round stopped in its third detailed-routing round on DRT-1231 and was started again by eco_route_retry
+     - M7 over the partitions at its real capacity in the global route; sixteen detailed-routing rounds; scan inputs buffered; route, GDS and sign-off without the deck (build/flow, build/signoff/tapir_fbc_t12); its ECO round's route stopped in its third round on DRT-1231, twice, on two pins (eco_route_retry), with no routed result
      - −33.9 (routed, sign-off)
      - −360.9 (sign-off, 28 endpoints)
      - −40.5

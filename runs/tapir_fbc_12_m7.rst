@@ -193,11 +193,16 @@ and 1,086 violations). Its third stopped at once on ``DRT-1231``, on
 ``u_wb_encoder.u_packer.fine_field[56]/SI``, a pin without an access
 point. ``eco_route_retry`` listed the pin and started the route again with
 that pin's net unrouted too (``7_eco_route_2.log``), which is a whole
-detailed route again.
+detailed route again. That attempt's first two rounds left 15,965 and
+1,091 violations, and its third stopped after 60% of its tiles on
+``DRT-1231`` at another pin, ``u_write.u_w_slice.out_data[165]/SE``. A
+third attempt, with both pins listed, was started and then stopped
+unfinished, since it could not end before this record was due.
 
-The stop came in the third round, as in run top-10's ECO round. Why those
-pins had no access point was not traced, and a listed pin does not keep
-another pin from stopping the next attempt. Taking every wire off and routing the whole top
+Each stop came in the third round, as in run top-10's ECO round, each on a
+scan enable or scan input pin of a flop. Why those pins had no access
+point was not traced, and a listed pin did not keep another from stopping
+the next attempt: retrying by pin did not converge in two attempts. Taking every wire off and routing the whole top
 from its guides, the other workaround in the sign-off command's notes on
 closing, costs about as long as this run's route (80 minutes) and cannot
 stop on a pin of an old wire; it is the next step. No sign-off has run on an

@@ -6,7 +6,7 @@ Tapir-FBC is the lossless framebuffer compression codec of a mobile application 
 
 The routed top level (run top-12, build/flow, before its ECO round): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity (248 overflows), most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 36 violations are too small to show; they lie at the partitions' `pix_` pins. (The marks in run top-11's picture, described there as the detailed router's violations, were the same global-route markers; that route's violations lay in the same centre channel.)
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top's latest route is run top-12's, to GDS. Its sign-off without the deck and without the function checks (which judge the RTL and the benches) gives `SIGNOFF PARTIAL tapir_fbc` (build/signoff/tapir_fbc_t12): 14 checks pass, among them equivalence, the RTL match, power, crossings, structure and grid; setup at SS (−33.9 ps), hold (−40.5 ps), removal, slew, port skew and clock slew, IR drop (a `tool:` row, below), LVS (13 shorts) and routing (36 router violations) miss, and signoff/pending lists each with its figure. The last whole sign-off with the deck is run top-11's, `SIGNOFF OPEN tapir_fbc` (build/signoff/tapir_fbc_t11). No ECO round has a routed result: run top-12's stopped in its third detailed-routing round on `DRT-1231`, as run top-10's did, and its scripted restart was running when this was written.
+The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top's latest route is run top-12's, to GDS. Its sign-off without the deck and without the function checks (which judge the RTL and the benches) gives `SIGNOFF PARTIAL tapir_fbc` (build/signoff/tapir_fbc_t12): 14 checks pass, among them equivalence, the RTL match, power, crossings, structure and grid; setup at SS (−33.9 ps), hold (−40.5 ps), removal, slew, port skew and clock slew, IR drop (a `tool:` row, below), LVS (13 shorts) and routing (36 router violations) miss, and signoff/pending lists each with its figure. The last whole sign-off with the deck is run top-11's, `SIGNOFF OPEN tapir_fbc` (build/signoff/tapir_fbc_t11). No ECO round has a routed result: run top-12's stopped in its third detailed-routing round on `DRT-1231`, as run top-10's did, and its scripted restart, with that pin's net unrouted too, stopped the same way on another pin; routing the repaired top from its guides with every wire taken off is the next step.
 
 ## Targets and results
 
