@@ -6,6 +6,14 @@ FLOW_HOME ?= /opt/orfs/flow
 # part of a stage's stamp
 NUM_CORES ?= 4
 export NUM_CORES
+
+# Threads of each layout stage, pinned: the detailed router's result depends
+# on its thread count, so a stage repeats its recorded run only at the count
+# that the run used. These are the counts that the logs of runs dec-10 and
+# top-12 name (the partition's second ECO round ran on four). NUM_CORES
+# serves the checks and reports only.
+FBC_DEC_THREADS := 8
+FBC_DEC_SLEW_THREADS := 4
 RTL_DIR ?= rtl
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
@@ -54,7 +62,7 @@ FBC_DEC_SDCS_USED = constraints/fbc_dec.flow.sdc constraints/fbc_dec.func.sdc
 fbc_dec-synth:
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.synth $(call results,fbc_dec)/1_synth.odb \
 	  -- $(FBC_DEC_RTL) flow/fbc_dec/config.mk $(FBC_DEC_SDCS_USED) \
-	  -- $(call orfs,fbc_dec) do-yosys-canonicalize do-yosys do-1_synth
+	  -- $(call orfs,fbc_dec) do-yosys-canonicalize NUM_CORES=$(FBC_DEC_THREADS) do-yosys do-1_synth
 	@$(call publish,fbc_dec,1_2_yosys.v,1_synth.v)
 
 fbc_dec-floorplan: fbc_dec-synth
@@ -62,7 +70,7 @@ fbc_dec-floorplan: fbc_dec-synth
 	  -- $(STAMPS)/fbc_dec.synth flow/lib/run_floorplan.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/rc.tcl \
 	     flow/fbc_dec/outline.tcl flow/fbc_dec/floorplan.tcl \
 	     flow/fbc_dec/channel.tcl flow/fbc_dec/scan_swap.tcl flow/fbc_dec/pdn.tcl \
-	  -- $(call orfs_run,fbc_dec,flow/lib/run_floorplan.tcl,2_floorplan)
+	  -- $(call orfs_run,fbc_dec,flow/lib/run_floorplan.tcl,2_floorplan) NUM_CORES=$(FBC_DEC_THREADS)
 
 fbc_dec-place: fbc_dec-place-stage
 	@$(MAKE) --no-print-directory fbc_dec-place-timing
@@ -71,7 +79,7 @@ fbc_dec-place-stage: fbc_dec-floorplan
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.place $(call results,fbc_dec)/3_place.odb \
 	  -- $(STAMPS)/fbc_dec.floorplan flow/lib/run_place.tcl flow/lib/scan.tcl flow/lib/supply.tcl flow/lib/rc.tcl \
 	     flow/fbc_dec/global_place_post.tcl flow/fbc_dec/scan_stitch.tcl \
-	  -- $(call orfs_run,fbc_dec,flow/lib/run_place.tcl,3_place)
+	  -- $(call orfs_run,fbc_dec,flow/lib/run_place.tcl,3_place) NUM_CORES=$(FBC_DEC_THREADS)
 	@$(call publish,fbc_dec,3_place.odb,3_place.odb)
 
 fbc_dec-place-timing:
@@ -96,24 +104,24 @@ fbc_dec-cts: fbc_dec-place-stage
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.cts $(call results,fbc_dec)/4_cts.odb \
 	  -- $(STAMPS)/fbc_dec.place flow/fbc_dec/config_route.mk flow/fbc_dec/clock_pre.tcl \
 	     flow/fbc_dec/clock.tcl flow/lib/scan.tcl flow/lib/scan_restitch.tcl flow/lib/rc.tcl $(FBC_DEC_SDCS_USED) \
-	  -- $(call orfs,fbc_dec) do-4_1_cts do-4_cts
+	  -- $(call orfs,fbc_dec) do-4_1_cts NUM_CORES=$(FBC_DEC_THREADS) do-4_cts
 	@$(MAKE) --no-print-directory fbc_dec-reports STAGE=4_cts
 
 fbc_dec-grt: fbc_dec-cts
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.grt $(call results,fbc_dec)/5_1_grt.odb \
 	  -- $(STAMPS)/fbc_dec.cts flow/fbc_dec/config_route.mk \
-	  -- $(call orfs,fbc_dec) do-5_1_grt
+	  -- $(call orfs,fbc_dec) do-5_1_grt NUM_CORES=$(FBC_DEC_THREADS)
 	@$(MAKE) --no-print-directory fbc_dec-reports STAGE=5_1_grt
 
 fbc_dec-route: fbc_dec-grt
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.route $(call results,fbc_dec)/5_route.odb \
 	  -- $(STAMPS)/fbc_dec.grt \
-	  -- $(call orfs,fbc_dec) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(call orfs,fbc_dec) do-5_2_route NUM_CORES=$(FBC_DEC_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 fbc_dec-final: fbc_dec-route
 	@scripts/flow/stamp $(STAMPS)/fbc_dec.final $(call results,fbc_dec)/6_final.gds \
 	  -- $(STAMPS)/fbc_dec.route \
-	  -- $(call orfs,fbc_dec) do-finish do-gds
+	  -- $(call orfs,fbc_dec) do-finish NUM_CORES=$(FBC_DEC_THREADS) do-gds
 	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.def 6_final.spef 6_final.sdc; do \
 	  $(call publish,fbc_dec,$$file,$$file) || exit 1; \
 	done
@@ -145,22 +153,22 @@ fbc_dec-eco: fbc_dec-final
 fbc_dec-eco-stage:
 	@mkdir -p $(BUILD)/fbc_dec/results
 	@rm -f $(FBC_DEC_ECO_RESULTS)/6_*
-	@$(call orfs_run,fbc_dec,flow/fbc_dec/eco.tcl,7_eco) FLOW_VARIANT=eco \
+	@$(call orfs_run,fbc_dec,flow/fbc_dec/eco.tcl,7_eco) NUM_CORES=$(FBC_DEC_THREADS) FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(call results,fbc_dec) > $(BUILD)/fbc_dec/7_eco.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/fbc_dec/7_eco.log; exit 1; }
 	@grep -h "FLW-097\|DRT-0199\|^\[INFO DRT-0198" $(BUILD)/fbc_dec/7_eco.log || true
 	@cp $(FBC_DEC_ECO_RESULTS)/6_1_fill.sdc $(FBC_DEC_ECO_RESULTS)/6_final.sdc
-	@$(call orfs,fbc_dec) FLOW_VARIANT=eco do-6_report do-gds > $(BUILD)/fbc_dec/7_eco_final.log 2>&1 \
+	@$(call orfs,fbc_dec) FLOW_VARIANT=eco do-6_report NUM_CORES=$(FBC_DEC_THREADS) do-gds > $(BUILD)/fbc_dec/7_eco_final.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/fbc_dec/7_eco_final.log; exit 1; }
 
 fbc_dec-eco-slew-stage:
 	@rm -f $(FBC_DEC_SLEW_RESULTS)/6_*
-	@$(call orfs_run,fbc_dec,flow/fbc_dec/eco_slew_round.tcl,7_eco_slew) FLOW_VARIANT=slew \
+	@$(call orfs_run,fbc_dec,flow/fbc_dec/eco_slew_round.tcl,7_eco_slew) NUM_CORES=$(FBC_DEC_SLEW_THREADS) FLOW_VARIANT=slew \
 	  ECO_SOURCE=$(FBC_DEC_ECO_RESULTS) > $(BUILD)/fbc_dec/7_eco_slew.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/fbc_dec/7_eco_slew.log; exit 1; }
 	@grep -h "FLW-097\|DRT-0199\|^\[INFO DRT-0198" $(BUILD)/fbc_dec/7_eco_slew.log || true
 	@cp $(FBC_DEC_SLEW_RESULTS)/6_1_fill.sdc $(FBC_DEC_SLEW_RESULTS)/6_final.sdc
-	@$(call orfs,fbc_dec) FLOW_VARIANT=slew do-6_report do-gds > $(BUILD)/fbc_dec/7_eco_slew_final.log 2>&1 \
+	@$(call orfs,fbc_dec) FLOW_VARIANT=slew do-6_report NUM_CORES=$(FBC_DEC_SLEW_THREADS) do-gds > $(BUILD)/fbc_dec/7_eco_slew_final.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/fbc_dec/7_eco_slew_final.log; exit 1; }
 
 # Timing views and abstract of the partition after the ECO, for the top,
@@ -179,7 +187,7 @@ fbc_dec-view-files:
 	@mkdir -p $(FBC_DEC_VIEW_DIR)
 	@rm -f $(FBC_DEC_VIEW_DIR)/fbc_dec.lef
 	@for corner in slow fast typical; do \
-	  $(call orfs_run,fbc_dec,scripts/flow/write_views.tcl,views_$$corner) FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=$$corner \
+	  $(call orfs_run,fbc_dec,scripts/flow/write_views.tcl,views_$$corner) NUM_CORES=$(FBC_DEC_THREADS) FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=$$corner \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    VIEW_SDC=constraints/fbc_dec.views.sdc VIEW_DIR=$(FBC_DEC_VIEW_DIR) \
 	    > $(FBC_DEC_VIEW_DIR)/write_$$corner.log 2>&1 || exit 1; \

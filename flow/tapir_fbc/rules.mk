@@ -2,6 +2,14 @@
 
 TOP_SDCS = constraints/tapir_fbc.flow.sdc constraints/tapir_fbc.func.sdc constraints/tapir_fbc.shift.sdc
 
+# Threads of the top's layout stages, pinned as the partition's are (see the
+# Makefile): eight up to global route, twelve for the detailed route and
+# the GDS, ten for the ECO round's repair and twelve for its route
+TOP_THREADS := 8
+TOP_ROUTE_THREADS := 12
+TOP_ECO_THREADS := 10
+TOP_ECO_ROUTE_THREADS := 12
+
 # Partition views from its clock tree database, for the top until the
 # partition is routed: make TOP_PARTITION=fbc_dec-early-views ... A placed
 # partition gives no usable views: its clock pin carries the unbuffered clock
@@ -37,7 +45,7 @@ tapir_fbc-synth: $(TOP_PARTITION)
 	@rm -f $(call results,tapir_fbc)/clock_period.txt
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.synth $(call results,tapir_fbc)/1_synth.odb \
 	  -- $(TOP_RTL_FILES) flow/tapir_fbc/config.mk $(TOP_SDCS) \
-	  -- $(call orfs,tapir_fbc) do-yosys-canonicalize do-yosys do-1_synth
+	  -- $(call orfs,tapir_fbc) NUM_CORES=$(TOP_THREADS) do-yosys-canonicalize do-yosys do-1_synth
 	@$(call publish,tapir_fbc,1_2_yosys.v,1_synth.v)
 
 TOP_FLOORPLAN_TCL = $(addprefix flow/tapir_fbc/,outline.tcl plan.tcl floorplan.tcl strips.tcl scan_swap.tcl channel_rows.tcl pdn.tcl rc.tcl)
@@ -45,7 +53,7 @@ TOP_FLOORPLAN_TCL = $(addprefix flow/tapir_fbc/,outline.tcl plan.tcl floorplan.t
 tapir_fbc-floorplan: tapir_fbc-synth
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.floorplan $(call results,tapir_fbc)/2_floorplan.odb \
 	  -- $(STAMPS)/tapir_fbc.synth $(FBC_DEC_VIEW_FILES) $(LIB_TCL) $(TOP_FLOORPLAN_TCL) \
-	  -- $(call orfs_run,tapir_fbc,flow/lib/run_floorplan.tcl,2_floorplan)
+	  -- $(call orfs_run,tapir_fbc,flow/lib/run_floorplan.tcl,2_floorplan) NUM_CORES=$(TOP_THREADS)
 
 tapir_fbc-place: tapir_fbc-place-stage
 	@$(MAKE) --no-print-directory tapir_fbc-place-timing
@@ -55,7 +63,7 @@ tapir_fbc-place-stage: tapir_fbc-floorplan
 	  -- $(STAMPS)/tapir_fbc.floorplan $(LIB_TCL) flow/tapir_fbc/scan_stitch.tcl \
 	     flow/tapir_fbc/place_repair.tcl flow/tapir_fbc/strips_release.tcl \
 	     flow/tapir_fbc/trunks.tcl flow/tapir_fbc/plan.tcl \
-	  -- $(call orfs_run,tapir_fbc,flow/lib/run_place.tcl,3_place)
+	  -- $(call orfs_run,tapir_fbc,flow/lib/run_place.tcl,3_place) NUM_CORES=$(TOP_THREADS)
 	@$(call publish,tapir_fbc,3_place.odb,3_place.odb)
 
 tapir_fbc-place-timing:
@@ -73,7 +81,7 @@ tapir_fbc-cts: tapir_fbc-place-stage
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.cts $(call results,tapir_fbc)/4_cts.odb \
 	  -- $(STAMPS)/tapir_fbc.place flow/tapir_fbc/config_route.mk flow/tapir_fbc/clock_pre.tcl \
 	     flow/tapir_fbc/clock.tcl flow/tapir_fbc/scan_ends.tcl flow/tapir_fbc/trunks.tcl $(TOP_SDCS) \
-	  -- $(orfs_top_route) do-4_1_cts do-4_cts
+	  -- $(orfs_top_route) NUM_CORES=$(TOP_THREADS) do-4_1_cts do-4_cts
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=4_cts
 	@$(MAKE) --no-print-directory tapir_fbc-logic
 
@@ -104,7 +112,7 @@ tapir_fbc-grt: tapir_fbc-cts
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.grt $(call results,tapir_fbc)/5_1_grt.odb \
 	  -- $(STAMPS)/tapir_fbc.cts flow/tapir_fbc/config_route.mk flow/tapir_fbc/global_route.tcl \
 	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl \
-	  -- $(orfs_top_route) run RUN_SCRIPT=flow/tapir_fbc/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	  -- $(orfs_top_route) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=flow/tapir_fbc/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=5_1_grt
 
 # The detailed router's last round (config_route.mk stops it after its
@@ -116,13 +124,13 @@ TOP_ROUTE_END_ITERATION ?= 15
 tapir_fbc-route: tapir_fbc-grt
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.route $(call results,tapir_fbc)/5_route.odb \
 	  -- $(STAMPS)/tapir_fbc.grt \
-	  -- $(orfs_top_route) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
+	  -- $(orfs_top_route) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
 	     do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 tapir_fbc-final: tapir_fbc-route
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.final $(call results,tapir_fbc)/6_final.gds \
 	  -- $(STAMPS)/tapir_fbc.route \
-	  -- $(orfs_top_route) do-finish do-gds
+	  -- $(orfs_top_route) NUM_CORES=$(TOP_ROUTE_THREADS) do-finish do-gds
 	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.def 6_final.spef 6_final.sdc; do \
 	  $(call publish,tapir_fbc,$$file,$$file) || exit 1; \
 	done
@@ -132,17 +140,10 @@ tapir_fbc-final: tapir_fbc-route
 # results are published as 7_eco.*, and sign-off reads them.
 TOP_ECO_RESULTS = $(BUILD)/results/asap7/tapir_fbc/eco
 
-# The ECO round's detailed route stops after its eighth round, as the first
-# pass does (DETAILED_ROUTE_END_ITERATION). Run top-10's first pass still
-# gained about 90 violations a round at its end (2,385 and 2,298 after
-# rounds six and seven), at about seven minutes a round on twelve threads.
-ECO_ROUTE_END_ITERATION ?= 7
-
-# The repaired top is routed in a session of its own (eco_route.tcl), so
-# that a route that stops on a pin without an access point (DRT-1231) can
-# start again with those pins' nets unrouted too (scripts/flow/eco_route_retry).
-# Each attempt is a whole detailed route.
-ECO_ROUTE_ATTEMPTS ?= 3
+# The ECO round routes the whole top again from the repaired database's
+# guides (eco_route.tcl), in a session of its own, for as many rounds as
+# the first pass.
+ECO_ROUTE_END_ITERATION ?= $(TOP_ROUTE_END_ITERATION)
 
 # The routed top that the round starts from
 ECO_SOURCE ?= $(call results,tapir_fbc)
@@ -150,7 +151,7 @@ ECO_SOURCE ?= $(call results,tapir_fbc)
 .PHONY: tapir_fbc-eco tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route
 tapir_fbc-eco: tapir_fbc-final
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_ECO_RESULTS)/6_final.gds \
-	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl scripts/flow/eco_route_retry flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
+	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
 	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
 	  -- $(MAKE) --no-print-directory tapir_fbc-eco-stage
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
@@ -167,18 +168,19 @@ tapir_fbc-eco-stage:
 tapir_fbc-eco-repair:
 	@mkdir -p $(BUILD)/tapir_fbc/results
 	@rm -f $(TOP_ECO_RESULTS)/6_*
-	@$(orfs_top_route) run RUN_SCRIPT=flow/tapir_fbc/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco \
+	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco \
 	  ECO_SOURCE=$(ECO_SOURCE) > $(BUILD)/tapir_fbc/7_eco.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_eco.log; exit 1; }
 	@grep -h "FLW-097" $(BUILD)/tapir_fbc/7_eco.log || true
 
 tapir_fbc-eco-route:
-	@scripts/flow/eco_route_retry $(BUILD)/tapir_fbc/7_eco_route $(BUILD)/tapir_fbc/7_eco_access_pins.txt \
-	  $(ECO_ROUTE_ATTEMPTS) -- $(orfs_top_route) run RUN_SCRIPT=flow/tapir_fbc/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=7_eco_route FLOW_VARIANT=eco ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
-	@grep -h "FLW-099\|DRT-0199" $(BUILD)/tapir_fbc/7_eco_route_*.log || true
+	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_ROUTE_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_route FLOW_VARIANT=eco ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	  > $(BUILD)/tapir_fbc/7_eco_route.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_eco_route.log; exit 1; }
+	@grep -h "FLW-0994\|DRT-0199" $(BUILD)/tapir_fbc/7_eco_route.log || true
 	@cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	@$(orfs_top_route) FLOW_VARIANT=eco do-6_report do-gds > $(BUILD)/tapir_fbc/7_eco_final.log 2>&1 \
+	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_ROUTE_THREADS) FLOW_VARIANT=eco do-6_report do-gds > $(BUILD)/tapir_fbc/7_eco_final.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_eco_final.log; exit 1; }
 
 # Timing and clock reports of one stage, at both corners
