@@ -1,11 +1,18 @@
 # ECO round on the routed top: repair
-# Repair works on the extracted parasitics of the routed database, and only
-# the nets that the round touched lose their wires. The repaired database,
-# with those nets' global routes as guides, is written as 6_0_eco_repair.odb;
-# eco_route.tcl routes it in a session of its own, so that a detailed route
-# that stops can start again from it (rules.mk). The result is written as the
-# fill stage of the eco flow variant, whose final report and GDS the flow
-# then makes as usual.
+# Repair works on the extracted parasitics of a routed database
+# (ECO_SOURCE/6_final.*). The repaired database, in which the nets that the
+# repair touched have lost their wires and every net keeps its global route
+# as a guide, is written as 6_0_eco_repair.odb; eco_route.tcl routes it in a
+# session of its own. The result is written as the fill stage of the flow
+# variant, whose final report and GDS the flow then makes as usual.
+#
+# rules.mk runs it twice:
+# - the round's repair, on the first route (flow variant eco), with the
+#   clock moves of port_clock.tcl; eco_route.tcl then routes the whole top
+#   again;
+# - the last fixes, on that route (flow variant fix), without clock moves
+#   (ECO_CLOCK_MOVES=0) and with the resets' release timed as well
+#   (ECO_EXTRA_SDC); eco_route.tcl then routes only the touched nets.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -22,6 +29,9 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
 read_sdc $::env(FLOW_SDC_FILE)
+if {[env_var_exists_and_non_empty ECO_EXTRA_SDC]} {
+  read_sdc $::env(ECO_EXTRA_SDC)
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -46,9 +56,12 @@ global_route -start_incremental -allow_congestion
 # left those nets' old guides in the database, and the detailed router
 # stopped on their drivers (DRT-0222, pins that no guide visits; an ECO
 # round on run top-11).
-source flow/tapir_fbc/port_clock.tcl
-set clock_changed [gate_clock_balance slow]
-set clock_changed [dict merge $clock_changed [port_clock_balance slow]]
+set clock_changed {}
+if {![info exists ::env(ECO_CLOCK_MOVES)] || $::env(ECO_CLOCK_MOVES)} {
+  source flow/tapir_fbc/port_clock.tcl
+  set clock_changed [gate_clock_balance slow]
+  set clock_changed [dict merge $clock_changed [port_clock_balance slow]]
+}
 
 # Buffers that the moves left without a load
 # In an ECO round on run top-11 the moves took every load off tree buffers,
@@ -112,6 +125,8 @@ foreach name [dict keys $clock_changed] {
 repair_design_helper
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_worst_slack -max
+report_worst_slack -min
 
 # Only new and resized cells move in legalization
 set locked {}

@@ -1,8 +1,11 @@
 # ECO round on the routed top: detailed route
 # Reads the repaired database that eco.tcl wrote, in which the incremental
-# global route has left a guide on every net, takes the wire off every
-# signal net and routes the whole top again from the guides, for as many
-# rounds as the first pass (ECO_ROUTE_END_ITERATION, rules.mk).
+# global route has left a guide on every net, and routes it for
+# ECO_ROUTE_END_ITERATION rounds (rules.mk). ECO_ROUTE_SCOPE says what:
+# - all: the wire comes off every signal net, and the whole top is routed
+#   again from the guides (the round's repair);
+# - touched: only the nets that the repair touched, which have no wire, are
+#   routed (the last fixes, a few hundred cells).
 #
 # An incremental detailed route, of the touched nets only, stopped in its
 # third round with DRT-1231 (a pin without an access point) in the ECO
@@ -15,6 +18,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
 set block [ord::get_db_block]
 
+set scope $::env(ECO_ROUTE_SCOPE)
+if {$scope ni {all touched}} {
+  utl::error FLW 998 "ECO_ROUTE_SCOPE is $scope, not all or touched."
+}
 set unrouted 0
 set unguided 0
 foreach net [$block getNets] {
@@ -22,7 +29,9 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire eq "NULL"} {
+    incr unrouted
+  } elseif {$scope eq "all"} {
     odb::dbWire_destroy $wire
     incr unrouted
   }
@@ -30,7 +39,7 @@ foreach net [$block getNets] {
     incr unguided
   }
 }
-utl::info FLW 994 "Wires taken off $unrouted signal nets; $unguided nets with two pins or more have no guide."
+utl::info FLW 994 "$unrouted signal nets to route ($scope); $unguided nets with two pins or more have no guide."
 if {$unguided > 0} {
   utl::error FLW 995 "$unguided nets have no global route to follow; the repaired database is incomplete."
 }

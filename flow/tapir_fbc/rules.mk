@@ -4,11 +4,13 @@ TOP_SDCS = constraints/tapir_fbc.flow.sdc constraints/tapir_fbc.func.sdc constra
 
 # Threads of the top's layout stages, pinned as the partition's are (see the
 # Makefile): eight up to global route, twelve for the detailed route and
-# the GDS, ten for the ECO round's repair and twelve for its route
+# the GDS, ten for the ECO round's repair and twelve for its route, eight
+# for the last fixes' route
 TOP_THREADS := 8
 TOP_ROUTE_THREADS := 12
 TOP_ECO_THREADS := 10
 TOP_ECO_ROUTE_THREADS := 12
+TOP_FIX_ROUTE_THREADS := 8
 
 # Partition views from its clock tree database, for the top until the
 # partition is routed: make TOP_PARTITION=fbc_dec-early-views ... A placed
@@ -136,34 +138,38 @@ tapir_fbc-final: tapir_fbc-route
 	done
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final
 
-# ECO round on the routed top, as the flow variant eco (eco.tcl). Its
-# results are published as 7_eco.*, and sign-off reads them.
+# ECO round on the routed top, in two parts (eco.tcl, then eco_route.tcl):
+# - the round's repair, with the clock moves, as the flow variant eco; the
+#   whole top is routed again from the repaired database's guides, for as
+#   many rounds as the first pass;
+# - the last fixes on that route's extracted parasitics, with the resets'
+#   release timed too (constraints/tapir_fbc.release.sdc), as the flow
+#   variant fix; only the touched nets are routed.
+# The fixes' results are published as 7_eco.*, and sign-off reads them.
 TOP_ECO_RESULTS = $(BUILD)/results/asap7/tapir_fbc/eco
-
-# The ECO round routes the whole top again from the repaired database's
-# guides (eco_route.tcl), in a session of its own, for as many rounds as
-# the first pass.
+TOP_FIX_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix
 ECO_ROUTE_END_ITERATION ?= $(TOP_ROUTE_END_ITERATION)
 
 # The routed top that the round starts from
 ECO_SOURCE ?= $(call results,tapir_fbc)
 
-.PHONY: tapir_fbc-eco tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route
+.PHONY: tapir_fbc-eco tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route tapir_fbc-eco-fix
 tapir_fbc-eco: tapir_fbc-final
-	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_ECO_RESULTS)/6_final.gds \
+	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_FIX_RESULTS)/6_final.gds \
 	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
 	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
+	     constraints/tapir_fbc.release.sdc \
 	  -- $(MAKE) --no-print-directory tapir_fbc-eco-stage
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
-	  cp -p $(TOP_ECO_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
+	  cp -p $(TOP_FIX_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
 	done
-	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=eco REPORT_STEM=7_eco
+	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=fix REPORT_STEM=7_eco
 
-# The round in two parts, so that a route that was stopped can start again
-# from the repaired database: make tapir_fbc-eco-route
+# The parts can be run apart, each from the last one's database
 tapir_fbc-eco-stage:
 	@$(MAKE) --no-print-directory tapir_fbc-eco-repair
 	@$(MAKE) --no-print-directory tapir_fbc-eco-route
+	@$(MAKE) --no-print-directory tapir_fbc-eco-fix
 
 tapir_fbc-eco-repair:
 	@mkdir -p $(BUILD)/tapir_fbc/results
@@ -175,13 +181,29 @@ tapir_fbc-eco-repair:
 
 tapir_fbc-eco-route:
 	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_ROUTE_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=7_eco_route FLOW_VARIANT=eco ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	  RUN_LOG_NAME_STEM=7_eco_route FLOW_VARIANT=eco ECO_ROUTE_SCOPE=all ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
 	  > $(BUILD)/tapir_fbc/7_eco_route.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_eco_route.log; exit 1; }
 	@grep -h "FLW-0994\|DRT-0199" $(BUILD)/tapir_fbc/7_eco_route.log || true
 	@cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_ROUTE_THREADS) FLOW_VARIANT=eco do-6_report do-gds > $(BUILD)/tapir_fbc/7_eco_final.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_eco_final.log; exit 1; }
+
+tapir_fbc-eco-fix:
+	@rm -f $(TOP_FIX_RESULTS)/6_*
+	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco.tcl RUN_LOG_NAME_STEM=7_fix FLOW_VARIANT=fix \
+	  ECO_SOURCE=$(TOP_ECO_RESULTS) ECO_CLOCK_MOVES=0 ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
+	  > $(BUILD)/tapir_fbc/7_fix.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_fix.log; exit 1; }
+	@grep -h "FLW-097" $(BUILD)/tapir_fbc/7_fix.log || true
+	@$(orfs_top_route) NUM_CORES=$(TOP_FIX_ROUTE_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=7_fix_route FLOW_VARIANT=fix ECO_ROUTE_SCOPE=touched ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	  > $(BUILD)/tapir_fbc/7_fix_route.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_fix_route.log; exit 1; }
+	@grep -h "FLW-0994\|DRT-0199" $(BUILD)/tapir_fbc/7_fix_route.log || true
+	@cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_final.sdc
+	@$(orfs_top_route) NUM_CORES=$(TOP_FIX_ROUTE_THREADS) FLOW_VARIANT=fix do-6_report do-gds > $(BUILD)/tapir_fbc/7_fix_final.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_fix_final.log; exit 1; }
 
 # Timing and clock reports of one stage, at both corners
 tapir_fbc-reports:
