@@ -92,7 +92,7 @@ Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its che
 | `make fbc_dec-place` | The partition through placement; later stages are `fbc_dec-cts`, `fbc_dec-route`, `fbc_dec-final` |
 | `make fbc_dec-eco fbc_dec-views` | The two ECO rounds on the routed partition, then its views (one corner a session) and GDS for the top |
 | `make tapir_fbc-place` | The top level through placement, with the partition's views; later stages are `tapir_fbc-cts`, `tapir_fbc-grt`, `tapir_fbc-route`, `tapir_fbc-final` |
-| `make tapir_fbc-eco` | The ECO round on the routed top (`tapir_fbc-eco-repair`, then `tapir_fbc-eco-route`, which starts again from the repaired database), published as 7_eco.*, which sign-off reads |
+| `make tapir_fbc-eco` | The ECO round on the routed top: the repair (`tapir_fbc-eco-repair`), a whole route of the repaired top from its guides (`tapir_fbc-eco-route`) and the last fixes on that route, with only the touched nets routed (`tapir_fbc-eco-fix`); each part can be run alone from the last one's database. Published as 7_eco.*, which sign-off reads |
 | `make signoff` | Every level to GDS, the sign-off of both levels and the project's own checks, with a summary in build/signoff/summary.txt (hours) |
 | `make scan-shift-fbc_dec scan-shift-tapir_fbc flat-timing clock-skew` | The scan shift simulation, flat timing and clock report, each also run by `make signoff` |
 | `python3 model/fbc_model.py --selftest` | The reference model's own test |
