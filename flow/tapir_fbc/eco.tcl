@@ -61,6 +61,7 @@ if {![info exists ::env(ECO_CLOCK_MOVES)] || $::env(ECO_CLOCK_MOVES)} {
   source flow/tapir_fbc/port_clock.tcl
   set clock_changed [gate_clock_balance slow]
   set clock_changed [dict merge $clock_changed [port_clock_balance slow]]
+  port_clock_loops
 }
 
 # Buffers that the moves left without a load

@@ -13,9 +13,14 @@
 # net of the same tree (the same clock gate or port above, through buffers,
 # with the same inversions) within 100 um, whose arrival puts the leaf's
 # registers' mean nearest the registers' mean, within 12 ps of it, and
-# which drives fewer than 40 pins. No leaf moves onto a leaf that moves, so
-# that no loop can form. port_clock_balance returns the nets whose
-# pins changed, and reports each move and each leaf it could not move.
+# which drives fewer than 40 pins. No leaf moves onto a leaf that moves, nor
+# onto a net below its own buffer: in run top-12's ECO round a leaf net
+# (net7639, behind the repeater wire7640) also fed four leaf buffers, its
+# buffer's input was moved onto one of their nets (clknet_leaf_0_clk_core_regs),
+# and the tree closed a loop through itself, which sign-off's equivalence
+# check found (run top-13). port_clock_balance returns the nets whose
+# pins changed, and reports each move and each leaf it could not move;
+# port_clock_loops then fails on any loop left in the clock tree.
 source scripts/flow/port_registers.tcl
 
 source scripts/flow/clock_arrival.tcl
@@ -54,6 +59,75 @@ proc port_clock_root {net} {
     }
     set net [[$inst findITerm A] getNet]
   }
+}
+
+# Nets at and below net, through buffers, inverters and clock gates; a
+# cell's clock input moved onto one of them would close a loop through the
+# cell itself
+proc port_clock_fanout {net} {
+  set below [dict create]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {[dict exists $below [$current getName]]} {
+      continue
+    }
+    dict set below [$current getName] 1
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $below
+}
+
+# Fails (FLW 999) if a clock net of the block drives itself through
+# buffers, inverters or clock gates: from each clock net, the walk up its
+# drivers must end at a port or at a cell that is none of those
+proc port_clock_loops {} {
+  set loops {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set seen [dict create]
+    set current $net
+    while {1} {
+      if {[dict exists $seen [$current getName]]} {
+        lappend loops [$net getName]
+        break
+      }
+      dict set seen [$current getName] 1
+      set driver [$current getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set input [$inst findITerm A]
+      } elseif {[string match ICG* $master]} {
+        set input [$inst findITerm CLK]
+      } else {
+        break
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set current [$input getNet]
+    }
+  }
+  if {[llength $loops]} {
+    utl::error FLW 999 "[llength $loops] clock nets lie on or below a loop of the clock tree: [join [lrange $loops 0 9] {, }]"
+  }
+  utl::info FLW 989 "No loop in the clock tree."
 }
 
 # Every register's rising clock arrival on clk_core at one scene: a list of
@@ -185,7 +259,8 @@ proc port_clock_balance {scene {limit 30.0} {window 12.0} {reach 100.0} {max_pin
     set box [$buffer getBBox]
     set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
     set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-    set found [port_clock_nearest $nets $root $old_net $wanted $x0 $y0 [expr {$reach * $dbu}] $target $window]
+    set exclude [dict merge $wanted [port_clock_fanout $leaf]]
+    set found [port_clock_nearest $nets $root $old_net $exclude $x0 $y0 [expr {$reach * $dbu}] $target $window]
     if {![llength $found]} {
       lappend stuck [format "%s %+.1f" $name $shift]
       continue
@@ -219,7 +294,8 @@ proc port_clock_balance {scene {limit 30.0} {window 12.0} {reach 100.0} {max_pin
 # same tree within 150 um, whose arrival puts that mean nearest the
 # registers' mean, within 12 ps of it, and which drives fewer than 40 pins.
 # The partition branch and the register tree's delay chain are not taken.
-# gate_clock_balance returns the nets whose pins changed. The ECO round runs
+# No gate moves onto a net below its own output. gate_clock_balance returns
+# the nets whose pins changed. The ECO round runs
 # it on the extracted parasitics; run top-11 ran it after the tree, on the
 # placement estimate, where it did more harm than good (clock.tcl).
 proc gate_clock_balance {scene {limit 25.0} {window 12.0} {reach 150.0} {max_pins 40}} {
@@ -263,7 +339,9 @@ proc gate_clock_balance {scene {limit 25.0} {window 12.0} {reach 150.0} {max_pin
     set box [$gate getBBox]
     set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
     set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-    set found [port_clock_nearest $nets $root $old_net {} $x0 $y0 [expr {$reach * $dbu}] $target $window]
+    set output [$gate findITerm GCLK]
+    set exclude [expr {$output ne "NULL" && [$output getNet] ne "NULL" ? [port_clock_fanout [$output getNet]] : {}}]
+    set found [port_clock_nearest $nets $root $old_net $exclude $x0 $y0 [expr {$reach * $dbu}] $target $window]
     if {![llength $found]} {
       lappend stuck [format "%s %+.1f" [$gate getName] $offset]
       continue
