@@ -40,6 +40,76 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 994 "$unrouted signal nets to route ($scope); $unguided nets with two pins or more have no guide."
+
+# Scan pins near the touched cells (touched only, ECO_ROUTE_SCAN_REACH um)
+# Each detailed route that started from routed wires stopped after its
+# second round on DRT-1231, a pin without an access point, and each such
+# pin was the scan enable or scan input of an SDFHx1 whose net had its wire
+# and lay among touched cells (runs top-10, top-12 and top-13; in run
+# top-13, 22 cells within 3 um of the pin had a touched net). The nets on
+# the scan enable and scan input pins of every scan flop within the reach
+# of a cell with a net to route lose their wires as well, so that the
+# router starts them without wires, as a whole route does.
+if {$scope eq "touched" && [env_var_exists_and_non_empty ECO_ROUTE_SCAN_REACH]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(ECO_ROUTE_SCAN_REACH) * $dbu)}]
+  set bin [expr {10 * $dbu}]
+  set near [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} {
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $reach}]
+        set y1 [expr {[$box yMin] - $reach}]
+        set x2 [expr {[$box xMax] + $reach}]
+        set y2 [expr {[$box yMax] + $reach}]
+        for {set ix [expr {$x1 / $bin}]} {$ix <= $x2 / $bin} {incr ix} {
+          for {set iy [expr {$y1 / $bin}]} {$iy <= $y2 / $bin} {incr iy} {
+            dict lappend near "$ix,$iy" [list $x1 $y1 $x2 $y2]
+          }
+        }
+        break
+      }
+    }
+  }
+  set scan_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set key "[expr {$cx / $bin}],[expr {$cy / $bin}]"
+    if {![dict exists $near $key]} {
+      continue
+    }
+    set hit 0
+    foreach area [dict get $near $key] {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+        set hit 1
+        break
+      }
+    }
+    if {!$hit} {
+      continue
+    }
+    foreach pin {SE SI} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set scan_nets [$net getName] 1
+      }
+    }
+  }
+  utl::info FLW 917 "[dict size $scan_nets] more nets on scan pins within $::env(ECO_ROUTE_SCAN_REACH) um of the touched cells to route."
+}
 if {$unguided > 0} {
   utl::error FLW 995 "$unguided nets have no global route to follow; the repaired database is incomplete."
 }

@@ -153,7 +153,8 @@ ECO_ROUTE_END_ITERATION ?= $(TOP_ROUTE_END_ITERATION)
 # The routed top that the round starts from
 ECO_SOURCE ?= $(call results,tapir_fbc)
 
-.PHONY: tapir_fbc-eco tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route tapir_fbc-eco-fix
+.PHONY: tapir_fbc-eco tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route tapir_fbc-eco-fix \
+  tapir_fbc-eco-fix-repair tapir_fbc-eco-fix-route
 tapir_fbc-eco: tapir_fbc-final
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_FIX_RESULTS)/6_final.gds \
 	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
@@ -190,17 +191,24 @@ tapir_fbc-eco-route:
 	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_eco_final.log; exit 1; }
 
 tapir_fbc-eco-fix:
+	@$(MAKE) --no-print-directory tapir_fbc-eco-fix-repair
+	@$(MAKE) --no-print-directory tapir_fbc-eco-fix-route
+
+tapir_fbc-eco-fix-repair:
 	@rm -f $(TOP_FIX_RESULTS)/6_*
 	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco.tcl RUN_LOG_NAME_STEM=7_fix FLOW_VARIANT=fix \
 	  ECO_SOURCE=$(TOP_ECO_RESULTS) ECO_CLOCK_MOVES=0 ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
 	  > $(BUILD)/tapir_fbc/7_fix.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_fix.log; exit 1; }
 	@grep -h "FLW-097" $(BUILD)/tapir_fbc/7_fix.log || true
+
+tapir_fbc-eco-fix-route:
 	@$(orfs_top_route) NUM_CORES=$(TOP_FIX_ROUTE_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=7_fix_route FLOW_VARIANT=fix ECO_ROUTE_SCOPE=touched ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	  RUN_LOG_NAME_STEM=7_fix_route FLOW_VARIANT=fix ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 \
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
 	  > $(BUILD)/tapir_fbc/7_fix_route.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_fix_route.log; exit 1; }
-	@grep -h "FLW-0994\|DRT-0199" $(BUILD)/tapir_fbc/7_fix_route.log || true
+	@grep -h "FLW-0994\|FLW-0917\|DRT-0199" $(BUILD)/tapir_fbc/7_fix_route.log || true
 	@cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_final.sdc
 	@$(orfs_top_route) NUM_CORES=$(TOP_FIX_ROUTE_THREADS) FLOW_VARIANT=fix do-6_report do-gds > $(BUILD)/tapir_fbc/7_fix_final.log 2>&1 \
 	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_fix_final.log; exit 1; }
