@@ -150,6 +150,20 @@ TOP_ECO_RESULTS = $(BUILD)/results/asap7/tapir_fbc/eco
 TOP_FIX_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix
 ECO_ROUTE_END_ITERATION ?= $(TOP_ROUTE_END_ITERATION)
 
+# A route of the ECO round (eco_route.tcl) and the flow's final report and
+# GDS after it: flow variant, route log, final log, results folder,
+# threads, eco_route.tcl's settings
+define eco_route_and_finish
+	@$(orfs_top_route) NUM_CORES=$(5) run RUN_SCRIPT=flow/tapir_fbc/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=$(2) FLOW_VARIANT=$(1) $(6) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	  > $(BUILD)/tapir_fbc/$(2).log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/$(2).log; exit 1; }
+	@grep -h "FLW-0994\|FLW-0917\|DRT-0199" $(BUILD)/tapir_fbc/$(2).log || true
+	@cp $(4)/6_1_fill.sdc $(4)/6_final.sdc
+	@$(orfs_top_route) NUM_CORES=$(5) FLOW_VARIANT=$(1) do-6_report do-gds > $(BUILD)/tapir_fbc/$(3).log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/$(3).log; exit 1; }
+endef
+
 # The routed top that the round starts from
 ECO_SOURCE ?= $(call results,tapir_fbc)
 
@@ -181,14 +195,7 @@ tapir_fbc-eco-repair:
 	@grep -h "FLW-097" $(BUILD)/tapir_fbc/7_eco.log || true
 
 tapir_fbc-eco-route:
-	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_ROUTE_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=7_eco_route FLOW_VARIANT=eco ECO_ROUTE_SCOPE=all ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
-	  > $(BUILD)/tapir_fbc/7_eco_route.log 2>&1 \
-	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_eco_route.log; exit 1; }
-	@grep -h "FLW-0994\|DRT-0199" $(BUILD)/tapir_fbc/7_eco_route.log || true
-	@cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_ROUTE_THREADS) FLOW_VARIANT=eco do-6_report do-gds > $(BUILD)/tapir_fbc/7_eco_final.log 2>&1 \
-	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_eco_final.log; exit 1; }
+	$(call eco_route_and_finish,eco,7_eco_route,7_eco_final,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUTE_THREADS),ECO_ROUTE_SCOPE=all)
 
 tapir_fbc-eco-fix:
 	@$(MAKE) --no-print-directory tapir_fbc-eco-fix-repair
@@ -203,15 +210,7 @@ tapir_fbc-eco-fix-repair:
 	@grep -h "FLW-097" $(BUILD)/tapir_fbc/7_fix.log || true
 
 tapir_fbc-eco-fix-route:
-	@$(orfs_top_route) NUM_CORES=$(TOP_FIX_ROUTE_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=7_fix_route FLOW_VARIANT=fix ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 \
-	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
-	  > $(BUILD)/tapir_fbc/7_fix_route.log 2>&1 \
-	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_fix_route.log; exit 1; }
-	@grep -h "FLW-0994\|FLW-0917\|DRT-0199" $(BUILD)/tapir_fbc/7_fix_route.log || true
-	@cp $(TOP_FIX_RESULTS)/6_1_fill.sdc $(TOP_FIX_RESULTS)/6_final.sdc
-	@$(orfs_top_route) NUM_CORES=$(TOP_FIX_ROUTE_THREADS) FLOW_VARIANT=fix do-6_report do-gds > $(BUILD)/tapir_fbc/7_fix_final.log 2>&1 \
-	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_fix_final.log; exit 1; }
+	$(call eco_route_and_finish,fix,7_fix_route,7_fix_final,$(TOP_FIX_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3)
 
 # Timing and clock reports of one stage, at both corners
 tapir_fbc-reports:
