@@ -212,6 +212,13 @@ tapir_fbc-eco-fix-repair:
 tapir_fbc-eco-fix-route:
 	$(call eco_route_and_finish,fix,7_fix_route,7_fix_final,$(TOP_FIX_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3)
 
+# Loops in a saved database's clock tree (port_clock_loops): fails on any.
+# The ECO round runs the same check after its clock moves.
+CLOCK_LOOPS_ODB ?= $(BUILD)/tapir_fbc/results/7_eco.odb
+.PHONY: tapir_fbc-clock-loops
+tapir_fbc-clock-loops:
+	CLOCK_LOOPS_ODB=$(CLOCK_LOOPS_ODB) openroad -no_init -no_splash -threads 1 -exit scripts/flow/clock_loops.tcl
+
 # Timing and clock reports of one stage, at both corners
 tapir_fbc-reports:
 	@$(call orfs_run,tapir_fbc,scripts/flow/report_timing.tcl,$(REPORT_STEM)_timing) FLOW_VARIANT=$(VARIANT) \

@@ -6,7 +6,7 @@ Tapir-FBC is the lossless framebuffer compression codec of a mobile application 
 
 The routed top level (run top-12, build/flow, before its ECO round): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity (248 overflows), most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 36 violations are too small to show; they lie at the partitions' `pix_` pins. (The marks in run top-11's picture, described there as the detailed router's violations, were the same global-route markers; that route's violations lay in the same centre channel.)
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top's latest route is run top-12's, to GDS. Its sign-off without the deck and without the function checks (which judge the RTL and the benches) gives `SIGNOFF PARTIAL tapir_fbc` (build/signoff/tapir_fbc_t12): 14 checks pass, among them equivalence, the RTL match, power, crossings, structure and grid; setup at SS (−33.9 ps), hold (−40.5 ps), removal, slew, port skew and clock slew, IR drop (a `tool:` row, below), LVS (13 shorts) and routing (36 router violations) miss, and signoff/pending lists each with its figure. The last whole sign-off with the deck is run top-11's, `SIGNOFF OPEN tapir_fbc` (build/signoff/tapir_fbc_t11). No ECO round has a routed result: run top-12's stopped in its third detailed-routing round on `DRT-1231`, as run top-10's did, and its scripted restart, with that pin's net unrouted too, stopped the same way on another pin; routing the repaired top from its guides with every wire taken off is the next step.
+The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top's latest valid route is run top-12's, to GDS. Its sign-off without the deck and without the function checks (which judge the RTL and the benches) gives `SIGNOFF PARTIAL tapir_fbc` (build/signoff/tapir_fbc_t12): 14 checks pass, among them equivalence, the RTL match, power, crossings, structure and grid; setup at SS (−33.9 ps), hold (−40.5 ps), removal, slew, port skew and clock slew, IR drop (a `tool:` row, below), LVS (13 shorts) and routing (36 router violations) miss, and signoff/pending lists each with its figure. Run top-13 took that route through the first ECO round with a routed result: the repaired top, routed whole again from its guides, did not stop on `DRT-1231`, but the whole sign-off with the deck (build/signoff/tapir_fbc_t13) found a loop in its clock tree, closed by one of the round's clock moves, so structure, equivalence, the RTL match, constraints, crossings, power and the gate simulation fail there; the move is fixed (commit 06a9e0f, with a check that fails on such a loop) and the round has not been run again. The last whole sign-off of a valid route with the deck is run top-11's, `SIGNOFF OPEN tapir_fbc` (build/signoff/tapir_fbc_t11).
 
 ## Targets and results
 
@@ -45,6 +45,8 @@ The figures come from the runs named in the last column (records in runs/). Runs
 
 ## Status
 
+Found in run top-13: a whole detailed route after an ECO repair moves timing as far as a new route does (setup −111.2 ps and hold −71.1 ps at sign-off, against −13.0 and −3.0 ps on the repair's estimate), so the round now ends with a fix stage on that route (`tapir_fbc-eco-fix`: hold and removal repair with the resets' release timed, `constraints/tapir_fbc.release.sdc`, and only the touched nets routed). That stage's route stopped on `DRT-1231` in its third round, on a scan enable pin of a net that it had not touched, the fourth such stop, each on a scan pin of an `SDFHx1`. The round's port register and slew repairs took (port skew at SS from 84 registers over to 6, slew from 246 pins to 56), but one leaf move hung a repeater on a net below itself and closed a loop in the clock tree (commit 06a9e0f fixes it). Every layout stage now runs at a pinned thread count, and the partition rebuilt from a clean checkout of commit 92fb83e is byte for byte run dec-10's up to its routed DEF and netlist. runs/tapir_fbc_13_eco.rst has the figures.
+
 Closed in run top-12: the centre channel's congestion and the trunk's detours. The global router halves a transition layer's capacity over a macro's obstruction on the layer below; M7 is one (its vias' M7 shapes are 0.84 of its pitch), so over the partitions M7 had half its tracks and the east column's trunk spilled into the centre channel and came back across the partitions' edges on M6. `grt_layers.tcl` gives M7 its capacity back there: 248 overflows against 851 on the same tree, and the detailed router, now sixteen rounds, left 36 violations against 1,191; setup before the ECO round went from −436.7 to −33.9 ps, and slew from 1,478 to 668 ps at worst. The ECO round routes in a session of its own from the repaired database and starts again on `DRT-1231` (`eco_route.tcl`, `scripts/flow/eco_route_retry`); its clock moves come after the incremental route has started and buffers left without a load are taken out (an attempt on run top-11 stopped on `DRT-0222` without that). The scan inputs have port buffers. runs/tapir_fbc_12_m7.rst has the figures.
 
 Closed in run top-11: the east strip beside the north row, where run top-10 left 1,493 of its 2,108 routing violations: the writeback encoder, the AXI write slices, the writeback input slice and the register block now share a region in the north strip east of x = 260 um (`strips.tcl`), the east strip holds the links alone, and the router leaves nothing there; LVS shorts fell from 48 to 18 and the deck's failing rules from 10 to 2; a chain that the tree's stitching would end on a synchronizer's first stage gets that flop at its head (`scan_ends.tcl`, after `FLW-0976` stopped the trial build/v11a); the top's IR row is a `tool:` row with `scripts/ir/spread` standing in (VDD 1.24%, VSS 1.33%). Taken back after the run, each with its trial: the clock gate moves after the tree, which cost hold buffers and setup on the placement estimate (build/v11b and build/v12b without it). Not closed by it: the timing after routing got worse (setup −436.7 ps, hold −92.8 ps, port skew 104.5 ps), on the return trunk's detours through the centre channel and on the gated branches' move after routing; runs/tapir_fbc_11_northeast.rst has the figures.
@@ -61,7 +63,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: a clean route of the top (36 router violations and 13 LVS shorts at the partitions' `pix_` pins, where repeater nets of the trunk meet the links' `in_data` nets on M6); hold at every corner (−40.5 ps at FF before the ECO round) and the removal check on `rst_reg_n` in shift mode (−11.9 ps), which no hold repair so far has mended (runs top-9 to top-12); port register skew (77.3 ps at SS) and the W slice's clock gates, whose enables come from `axi_wready` and which sit early because their branches are deep; the partitions' inputs driven slowly, where the views' scalar setup constraints read the trunk into `u_dec6` better than flat timing (−30.0 against −82.4 ps); `make signoff` end to end from a clean checkout, which rebuilds the partition as well (its floorplan inputs changed with `flow/lib/scan.tcl` in commit 82faaa7) and has not been run; revision B and the hand-off views.
+Open: an ECO round with the loop fix whose last fixes route (the touched-net route stops on `DRT-1231`); a clean route of the top (36 router violations and 13 LVS shorts at the partitions' `pix_` pins in run top-12, 31 and 11 in run top-13: trunk nets on M7 just inside a partition's edge drop to M6 onto its obstruction and `pix_` pins); hold at every corner (−40.5 ps at FF before the ECO round) and the removal check on `rst_reg_n` in shift mode (−11.9 ps), which no hold repair so far has mended (runs top-9 to top-12); port register skew (77.3 ps at SS) and the W slice's clock gates, whose enables come from `axi_wready` and which sit early because their branches are deep; the partitions' inputs driven slowly, where the views' scalar setup constraints read the trunk into `u_dec6` better than flat timing (−30.0 against −82.4 ps); `make signoff` end to end from a clean checkout: the partition's part has run to its routed GDS and gives run dec-10's layout again, its ECO rounds, views and the top's part have not; revision B and the hand-off views.
 
 ## Layout of the repository
 
@@ -92,7 +94,8 @@ Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its che
 | `make fbc_dec-place` | The partition through placement; later stages are `fbc_dec-cts`, `fbc_dec-route`, `fbc_dec-final` |
 | `make fbc_dec-eco fbc_dec-views` | The two ECO rounds on the routed partition, then its views (one corner a session) and GDS for the top |
 | `make tapir_fbc-place` | The top level through placement, with the partition's views; later stages are `tapir_fbc-cts`, `tapir_fbc-grt`, `tapir_fbc-route`, `tapir_fbc-final` |
-| `make tapir_fbc-eco` | The ECO round on the routed top: the repair (`tapir_fbc-eco-repair`), a whole route of the repaired top from its guides (`tapir_fbc-eco-route`) and the last fixes on that route, with only the touched nets routed (`tapir_fbc-eco-fix`); each part can be run alone from the last one's database. Published as 7_eco.*, which sign-off reads |
+| `make tapir_fbc-eco` | The ECO round on the routed top: the repair (`tapir_fbc-eco-repair`), a whole route of the repaired top from its guides (`tapir_fbc-eco-route`) and the last fixes on that route, with only the touched nets and the scan pins' nets near them routed (`tapir_fbc-eco-fix-repair`, `tapir_fbc-eco-fix-route`); each part can be run alone from the last one's database. Published as 7_eco.*, which sign-off reads |
+| `make tapir_fbc-clock-loops` | Fails on a loop in the clock tree of `CLOCK_LOOPS_ODB` (the top's 7_eco.odb by default) |
 | `make signoff` | Every level to GDS, the sign-off of both levels and the project's own checks, with a summary in build/signoff/summary.txt (hours) |
 | `make scan-shift-fbc_dec scan-shift-tapir_fbc flat-timing clock-skew` | The scan shift simulation, flat timing and clock report, each also run by `make signoff` |
 | `python3 model/fbc_model.py --selftest` | The reference model's own test |
