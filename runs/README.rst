@@ -236,3 +236,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 36 after the router
      - 7,762.0 um2 (sign-off, routed)
      - tapir_fbc_12_m7.rst
+   * - top-13
+     - tapir_fbc
+     - ECO round on run top-12's route: the repaired top routed whole again from its guides (no DRT-1231), then a fix stage whose touched-net route stopped on DRT-1231; 7_eco is the whole route; whole sign-off with the deck (build/signoff/tapir_fbc_t13): the round's clock moves had closed a clock-tree loop (fixed in commit 06a9e0f, not run again)
+     - −111.2 (routed, sign-off)
+     - −1,451 (sign-off, 57 endpoints)
+     - −71.1
+     - —
+     - 31 after the router
+     - 8,077.0 um2 (sign-off, routed)
+     - tapir_fbc_13_eco.rst

@@ -39,7 +39,7 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | before the ECO round: 246 pins over at SS (worst 668.4 ps), 45 at TT, 41 at FF (run top-11: 320, worst 1,478 ps); port register skew 77.3 ps at SS (84 of 1,933), 63.3 ps at TT, 60.3 ps at FF (run top-11: 104.5 ps, 484); clock slew 110.7 ps at TT on 2 pins; the scan inputs now have port buffers | sign-off, run top-12 |
 | Top LVS, equivalence, RTL match | clean | 13 shorts, none between supplies (run top-11: 18, one VDD to VSS), from the router's last violations at the `pix_` pins; equivalence and the RTL match pass | sign-off, run top-12 |
 | Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist | sign-off, runs top-10 and top-11 |
-| Top power, IR drop, DRC | 2.0%; clean | 242.2 mW; sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same with version 1.6d); with the power spread over each partition's supply landings (`scripts/ir/spread`): VDD 1.31%, VSS 1.17% (build/ir_spread/t12; run top-11: 1.24% and 1.33%); the deck was not run on run top-12 before its ECO round (run top-11: 2 rules, 10 markers) | sign-off, runs top-11 and top-12 |
+| Top power, IR drop, DRC | 2.0%; clean | 242.2 mW; sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same with version 1.6d); with the power spread over each partition's supply landings (`scripts/ir/spread`): VDD 1.31%, VSS 1.17% (build/ir_spread/t12; run top-11: 1.24% and 1.33%); the deck on run top-13's ECO route passes on the 368 of 1,836 windows that it draws (4,952 s; run top-11: 2 rules, 10 markers) | sign-off, runs top-11, top-12 and top-13 |
 | Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-12's routed netlist before its ECO round (build/scan/t12; run top-11 the same) | `make scan-shift-*`, integration notes |
 | Flat timing across the hierarchy | 0 ps | before the ECO round: func setup −82.4 ps (into `u_dec6`) and hold −37.2 ps at SS, setup +136.6 ps and hold −48.4 ps at FF; shift hold −37.2 ps (SS) and −60.7 ps (FF); the worst hold ending inside a copy +7.6 ps (run top-11: −502.2, −77.3, −158.8, −92.8 and −13.6 ps) | `make flat-timing`, run top-12 with dec-10 (build/flat) |
 
