@@ -131,6 +131,17 @@ lose their access points was not traced. The next step is a fix stage
 that also takes the wires off every net on a scan enable or scan input pin
 near a new or moved cell, tried on this database.
 
+A second attempt at the fix stage's route (commit 805fade,
+``make TOP_PARTITION= tapir_fbc-eco-fix-route`` on the same repaired
+database, eight threads, ``7_fix_route.log``; the first attempt's log is
+``7_fix_route_1.log``) also takes the wires off the nets on the scan
+enable and scan input pins of every scan flop within 3 um of a cell with
+a touched net: 8,242 nets more (``FLW-0917``), 13,186 in all. At the time
+of this record it had passed the round in which the first attempt stopped,
+and six rounds had ended without ``DRT-1231`` (21,344, 1,771, 1,106, 191, 142, 128 violations). It was
+still running, and its result (which carries this database's clock-tree
+loop) is not part of this record; the session's end stops it.
+
 What is published and signed off
 --------------------------------
 
@@ -281,9 +292,11 @@ Still open
 ----------
 
 - An ECO round with the fix of commit 06a9e0f, and a fix stage that
-  routes: its touched-net route stops on ``DRT-1231`` (above). Until one
-  routes, the round ends on the whole route, whose timing is that of a
-  new route (setup −111.2 ps, hold −71.1 ps here).
+  routes to the end: the touched-net route stopped on ``DRT-1231``; with
+  the scan pins' nets near the touched cells unrouted too it passed that
+  round (above), but has not finished. Until one routes, the round ends on
+  the whole route, whose timing is that of a new route (setup −111.2 ps,
+  hold −71.1 ps here).
 - The 29 shorts and 2 spacing violations at the ``pix_`` pins. In the
   route above, ``net3754`` (the register write data to
   ``u_reg_block.cfg_wdata[13]``) runs on M7 at x = 226.128 um, 0.048 um

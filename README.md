@@ -45,7 +45,7 @@ The figures come from the runs named in the last column (records in runs/). Runs
 
 ## Status
 
-Found in run top-13: a whole detailed route after an ECO repair moves timing as far as a new route does (setup −111.2 ps and hold −71.1 ps at sign-off, against −13.0 and −3.0 ps on the repair's estimate), so the round now ends with a fix stage on that route (`tapir_fbc-eco-fix`: hold and removal repair with the resets' release timed, `constraints/tapir_fbc.release.sdc`, and only the touched nets routed). That stage's route stopped on `DRT-1231` in its third round, on a scan enable pin of a net that it had not touched, the fourth such stop, each on a scan pin of an `SDFHx1`. The round's port register and slew repairs took (port skew at SS from 84 registers over to 6, slew from 246 pins to 56), but one leaf move hung a repeater on a net below itself and closed a loop in the clock tree (commit 06a9e0f fixes it). Every layout stage now runs at a pinned thread count, and the partition rebuilt from a clean checkout of commit 92fb83e is byte for byte run dec-10's up to its routed DEF and netlist. runs/tapir_fbc_13_eco.rst has the figures.
+Found in run top-13: a whole detailed route after an ECO repair moves timing as far as a new route does (setup −111.2 ps and hold −71.1 ps at sign-off, against −13.0 and −3.0 ps on the repair's estimate), so the round now ends with a fix stage on that route (`tapir_fbc-eco-fix`: hold and removal repair with the resets' release timed, `constraints/tapir_fbc.release.sdc`, and only the touched nets routed). That stage's route stopped on `DRT-1231` in its third round, on a scan enable pin of a net that it had not touched, the fourth such stop, each on a scan pin of an `SDFHx1`; with the nets on scan pins within 3 um of the touched cells unrouted too (commit 805fade), a second attempt passed that round and six rounds without a stop, and was still running when this was written. The round's port register and slew repairs took (port skew at SS from 84 registers over to 6, slew from 246 pins to 56), but one leaf move hung a repeater on a net below itself and closed a loop in the clock tree (commit 06a9e0f fixes it). Every layout stage now runs at a pinned thread count, and the partition rebuilt from a clean checkout of commit 92fb83e is byte for byte run dec-10's up to its routed DEF and netlist. runs/tapir_fbc_13_eco.rst has the figures.
 
 Closed in run top-12: the centre channel's congestion and the trunk's detours. The global router halves a transition layer's capacity over a macro's obstruction on the layer below; M7 is one (its vias' M7 shapes are 0.84 of its pitch), so over the partitions M7 had half its tracks and the east column's trunk spilled into the centre channel and came back across the partitions' edges on M6. `grt_layers.tcl` gives M7 its capacity back there: 248 overflows against 851 on the same tree, and the detailed router, now sixteen rounds, left 36 violations against 1,191; setup before the ECO round went from −436.7 to −33.9 ps, and slew from 1,478 to 668 ps at worst. The ECO round routes in a session of its own from the repaired database and starts again on `DRT-1231` (`eco_route.tcl`, `scripts/flow/eco_route_retry`); its clock moves come after the incremental route has started and buffers left without a load are taken out (an attempt on run top-11 stopped on `DRT-0222` without that). The scan inputs have port buffers. runs/tapir_fbc_12_m7.rst has the figures.
 
