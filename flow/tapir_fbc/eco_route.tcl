@@ -6,6 +6,9 @@
 #   again from the guides (the round's repair);
 # - touched: only the nets that the repair touched, which have no wire, are
 #   routed (the last fixes, a few hundred cells).
+# ECO_ROUTE_EDGE_CUT (um), if set, puts a V6 blockage of that width inside
+# each partition's east and west edges and takes the wires off the nets
+# with a V6 via there (edge_cut.tcl).
 #
 # An incremental detailed route, of the touched nets only, stopped in its
 # third round with DRT-1231 (a pin without an access point) in the ECO
@@ -109,6 +112,10 @@ if {$scope eq "touched" && [env_var_exists_and_non_empty ECO_ROUTE_SCAN_REACH]} 
     }
   }
   utl::info FLW 917 "[dict size $scan_nets] more nets on scan pins within $::env(ECO_ROUTE_SCAN_REACH) um of the touched cells to route."
+}
+if {[env_var_exists_and_non_empty ECO_ROUTE_EDGE_CUT]} {
+  source flow/tapir_fbc/edge_cut.tcl
+  eco_edge_cut $block $::env(ECO_ROUTE_EDGE_CUT)
 }
 if {$unguided > 0} {
   utl::error FLW 995 "$unguided nets have no global route to follow; the repaired database is incomplete."

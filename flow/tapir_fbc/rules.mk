@@ -4,13 +4,14 @@ TOP_SDCS = constraints/tapir_fbc.flow.sdc constraints/tapir_fbc.func.sdc constra
 
 # Threads of the top's layout stages, pinned as the partition's are (see the
 # Makefile): eight up to global route, twelve for the detailed route and
-# the GDS, ten for the ECO round's repair and twelve for its route, eight
-# for the last fixes' route
+# the GDS, ten for the ECO round's repair and twelve for both its routes.
+# The last fixes' route ran on eight in run top-13, whose first two rounds
+# took 45 and 39 minutes.
 TOP_THREADS := 8
 TOP_ROUTE_THREADS := 12
 TOP_ECO_THREADS := 10
 TOP_ECO_ROUTE_THREADS := 12
-TOP_FIX_ROUTE_THREADS := 8
+TOP_FIX_ROUTE_THREADS := 12
 
 # Partition views from its clock tree database, for the top until the
 # partition is routed: make TOP_PARTITION=fbc_dec-early-views ... A placed
@@ -144,7 +145,9 @@ tapir_fbc-final: tapir_fbc-route
 #   many rounds as the first pass;
 # - the last fixes on that route's extracted parasitics, with the resets'
 #   release timed too (constraints/tapir_fbc.release.sdc), as the flow
-#   variant fix; only the touched nets are routed.
+#   variant fix; only the touched nets are routed, and the nets with a V6
+#   via just inside a partition's edge, under a V6 blockage there
+#   (edge_cut.tcl).
 # The fixes' results are published as 7_eco.*, and sign-off reads them.
 TOP_ECO_RESULTS = $(BUILD)/results/asap7/tapir_fbc/eco
 TOP_FIX_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix
@@ -171,7 +174,7 @@ ECO_SOURCE ?= $(call results,tapir_fbc)
   tapir_fbc-eco-fix-repair tapir_fbc-eco-fix-route
 tapir_fbc-eco: tapir_fbc-final
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_FIX_RESULTS)/6_final.gds \
-	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
+	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
 	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
 	     constraints/tapir_fbc.release.sdc \
 	  -- $(MAKE) --no-print-directory tapir_fbc-eco-stage
@@ -210,7 +213,7 @@ tapir_fbc-eco-fix-repair:
 	@grep -h "FLW-097" $(BUILD)/tapir_fbc/7_fix.log || true
 
 tapir_fbc-eco-fix-route:
-	$(call eco_route_and_finish,fix,7_fix_route,7_fix_final,$(TOP_FIX_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3)
+	$(call eco_route_and_finish,fix,7_fix_route,7_fix_final,$(TOP_FIX_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
 
 # Loops in a saved database's clock tree (port_clock_loops): fails on any.
 # The ECO round runs the same check after its clock moves.

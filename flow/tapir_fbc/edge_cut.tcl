@@ -1,0 +1,86 @@
+# V6 blockage just inside the partitions' east and west edges
+#
+# The partitions' pix_ and rt_ pins stand on M4 and M6 along their east and
+# west edges, and their abstract covers M1 to M6 with one obstruction. M7
+# above a partition is the top's. In runs top-12 and top-13 the detailed
+# router dropped trunk and link nets from an M7 track inside a partition's
+# edge to M6 (x up to 0.56 um inside), and reached some M6 pins through a
+# V6 via whose landing overhung the pin's inner end. Each such landing lay
+# on the obstruction and beside a pin, and sixteen rounds did not clear
+# them: 29 of run top-13's 31 router violations (runs/tapir_fbc_13_eco.rst)
+# and its traced shorts at sign-off. Every such via stood within 1 um of an
+# edge (21 vias in run top-13's route, 21 in run top-12's).
+#
+# eco_edge_cut puts a V6 obstruction of the given width (um) inside each
+# hardened block's west and east edges, over the block's full height, so
+# that the router reaches those pins on M6 from outside, as it reaches the
+# rest of them, and takes the wires off every net with a V6 via inside such
+# a strip. It returns the number of those nets.
+proc eco_edge_cut {block width} {
+  set tech [[$block getDataBase] getTech]
+  set cut [$tech findLayer V6]
+  if {$cut eq "NULL"} {
+    utl::error FLW 919 "The technology has no layer V6."
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set w [expr {round($width * $dbu)}]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach x1 [list [$box xMin] [expr {[$box xMax] - $w}]] {
+      set strip [list $x1 [$box yMin] [expr {$x1 + $w}] [$box yMax]]
+      odb::dbObstruction_create $block $cut {*}$strip
+      lappend strips $strip
+    }
+  }
+  if {[llength $strips] == 0} {
+    utl::error FLW 919 "No hardened block to put the edge blockage in."
+  }
+
+  # Nets with a V6 via inside a strip
+  set cleared 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set hit 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set point {}
+    # Opcodes of dbWireDecoder: 4 POINT, 5 POINT_EXT, 6 VIA, 7 TECH_VIA, 12 END_DECODE
+    while {[set op [$decoder next]] != 12} {
+      if {$op == 4 || $op == 5} {
+        set point [$decoder getPoint]
+      } elseif {$op == 7} {
+        if {[[[$decoder getTechVia] getBottomLayer] getName] eq "M6"} {
+          lassign $point x y
+          foreach strip $strips {
+            lassign $strip x1 y1 x2 y2
+            if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+              set hit 1
+              break
+            }
+          }
+        }
+      } elseif {$op == 6} {
+        set via [$decoder getVia]
+        if {[[$via getBottomLayer] getName] eq "M6"} {
+          utl::error FLW 919 "[$net getName] has a block via [$via getName] on M6; only tech vias are read."
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::info FLW 918 "V6 blockage of $width um inside [llength $strips] block edges; $cleared nets with a V6 via there lose their wires."
+  return $cleared
+}
