@@ -1,21 +1,14 @@
 # V6 blockage just inside the partitions' east and west edges
 #
-# The partitions' pix_ and rt_ pins stand on M4 and M6 along their east and
-# west edges, and their abstract covers M1 to M6 with one obstruction. M7
-# above a partition is the top's. In runs top-12 and top-13 the detailed
-# router dropped trunk and link nets from an M7 track inside a partition's
-# edge to M6 (x up to 0.56 um inside), and reached some M6 pins through a
-# V6 via whose landing overhung the pin's inner end. Each such landing lay
-# on the obstruction and beside a pin, and sixteen rounds did not clear
-# them: 29 of run top-13's 31 router violations (runs/tapir_fbc_13_eco.rst)
-# and its traced shorts at sign-off. Every such via stood within 1 um of an
-# edge (21 vias in run top-13's route, 21 in run top-12's).
-#
-# eco_edge_cut puts a V6 obstruction of the given width (um) inside each
-# hardened block's west and east edges, over the block's full height, so
-# that the router reaches those pins on M6 from outside, as it reaches the
-# rest of them, and takes the wires off every net with a V6 via inside such
-# a strip. It returns the number of those nets.
+# The detailed router drops nets from M7 tracks just inside a partition's
+# edge to M6 there, onto the partition's obstruction and beside its pix_
+# pins, and leaves those shorts after sixteen rounds (runs top-12 to
+# top-13). eco_edge_cut puts a V6 obstruction of the given width (um) inside
+# each hardened block's west and east edges and takes the wires off every
+# net with a V6 via there; it returns the number of those nets. The router
+# keeps a via on the blockage rather than leave its guide, so at the centre
+# channel, whose M7 carries the trunks, 13 of 23 such vias stayed (run
+# top-14).
 proc eco_edge_cut {block width} {
   set tech [[$block getDataBase] getTech]
   set cut [$tech findLayer V6]
