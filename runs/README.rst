@@ -246,3 +246,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 31 after the router
      - 8,077.0 um2 (sign-off, routed)
      - tapir_fbc_13_eco.rst
+   * - top-14
+     - tapir_fbc
+     - ECO round again on run top-12's route with the loop fix: repair and clock moves, the whole route (41 violations, sign-off of it without the deck: setup −132.6 ps, hold −73.4 ps), then the fix stage's repair and touched-net route with the scan pins' nets and a V6 blockage at the partitions' edges (no DRT-1231); whole sign-off with the deck: SIGNOFF OPEN (build/signoff/tapir_fbc_t14)
+     - −19.3 (routed, sign-off)
+     - −50.7 (sign-off, 6 endpoints)
+     - −21.2
+     - —
+     - 46 after the router
+     - 8,281.0 um2 (sign-off, routed)
+     - tapir_fbc_14_eco.rst

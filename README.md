@@ -2,11 +2,11 @@
 
 Tapir-FBC is the lossless framebuffer compression codec of a mobile application processor's display path, in ASAP7 at 1066.7 MHz. It decodes eight compressed display layers for the compositor and encodes one writeback surface, through one 256-bit AXI4 master. It is built as eight copies of one hardened layer decoder partition (`fbc_dec`) and a top level (`tapir_fbc`) with the AXI master, the read arbiter and return distribution, the writeback encoder, the link slices and a register port.
 
-![The routed top level: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the global route's over-capacity gcells marked on the rows' north edges](runs/img/tapir_fbc_12_route.png)
+![The routed top level after its ECO round: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the global route's over-capacity gcells marked on the rows' north edges](runs/img/tapir_fbc_14_eco.png)
 
-The routed top level (run top-12, build/flow, before its ECO round): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity (248 overflows), most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 36 violations are too small to show; they lie at the partitions' `pix_` pins. (The marks in run top-11's picture, described there as the detailed router's violations, were the same global-route markers; that route's violations lay in the same centre channel.)
+The routed top level after its ECO round (run top-14, build/flow, `7_eco.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 46 violations are too small to show; they lie at the partitions' east and west edges.
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top's latest valid route is run top-12's, to GDS. Its sign-off without the deck and without the function checks (which judge the RTL and the benches) gives `SIGNOFF PARTIAL tapir_fbc` (build/signoff/tapir_fbc_t12): 14 checks pass, among them equivalence, the RTL match, power, crossings, structure and grid; setup at SS (−33.9 ps), hold (−40.5 ps), removal, slew, port skew and clock slew, IR drop (a `tool:` row, below), LVS (13 shorts) and routing (36 router violations) miss, and signoff/pending lists each with its figure. Run top-13 took that route through the first ECO round with a routed result: the repaired top, routed whole again from its guides, did not stop on `DRT-1231`, but the whole sign-off with the deck (build/signoff/tapir_fbc_t13) found a loop in its clock tree, closed by one of the round's clock moves, so structure, equivalence, the RTL match, constraints, crossings, power and the gate simulation fail there; the move is fixed (commit 06a9e0f, with a check that fails on such a loop) and the round has not been run again. The last whole sign-off of a valid route with the deck is run top-11's, `SIGNOFF OPEN tapir_fbc` (build/signoff/tapir_fbc_t11).
+The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top is routed to GDS and through its ECO round (run top-14): the repair and clock moves, a whole route of the repaired top, and a fix stage on that route whose touched nets alone are routed. Its whole sign-off with the deck (build/signoff/tapir_fbc_t14) gives `SIGNOFF OPEN tapir_fbc`: 23 checks pass, among them the deck, and every open check is on the pending list. Equivalence, the RTL match, structure, crossings, constraints, power, the gate simulation, the bench, coverage and mutants pass. Open, each with its figure in signoff/pending: setup −19.3 ps at SS (6 endpoints) and hold −21.2 ps at FF (15 endpoints), slew on 26 pins, port register skew (62.7 ps at SS) and clock slew on 2 pins, 46 router violations and 8 LVS shorts at the partitions' edges, and the IR drop (a `tool:` row, below).
 
 ## Targets and results
 
@@ -34,18 +34,18 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Partition data slew | 320 ps | 0 pins over, worst 317.3 ps at SS (22 pins, worst 601.5 ps, after the first ECO round) | sign-off, runs dec-8 and dec-10 |
 | Top setup and hold after the clock tree | 0 ps | −1.5 ps and +5.0 ps in the stage's own repair (placement estimates; the miss is `axi_wready` into the W slice's clock gate, which sits early because its branch is deep), 4,235 hold buffers; run top-11, with the clock gates moved after the tree: −10.4 ps, 5,127 | run top-12 (build/flow) |
 | Top global route | no overflow | 248 overflows, 26 of them in the centre channel (947 in run top-11); 1,052,906 um of wire (1,102,882): M7 over the partitions at its real capacity (`grt_layers.tcl`); the same tree without that gave 851 overflows (build/v12g) | run top-12 |
-| Top detailed route | clean | 36 violations after sixteen rounds (31 shorts), all on M6 and M7 at the partitions' `pix_` pins and edges (run top-11: 1,191 after eight, 1,187 in the centre channel); 963,001 um of wire | run top-12 |
-| Top routed setup and hold | 0 ps | before the ECO round: setup −33.9 ps at SS (28 endpoints, in the writeback writer; −30.0 ps into `u_dec6`), met at TT and FF; hold −37.2 ps at SS, −39.1 ps at TT, −40.5 ps at FF (1,204 endpoints, trunk bits into the arbiter's request registers' scan inputs); removal −10.9 to −11.9 ps on `rst_reg_n` in shift mode; output setup and hold met (run top-11: −436.7 ps setup, −92.8 ps hold) | sign-off, run top-12 (build/signoff/tapir_fbc_t12) |
-| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | before the ECO round: 246 pins over at SS (worst 668.4 ps), 45 at TT, 41 at FF (run top-11: 320, worst 1,478 ps); port register skew 77.3 ps at SS (84 of 1,933), 63.3 ps at TT, 60.3 ps at FF (run top-11: 104.5 ps, 484); clock slew 110.7 ps at TT on 2 pins; the scan inputs now have port buffers | sign-off, run top-12 |
-| Top LVS, equivalence, RTL match | clean | 13 shorts, none between supplies (run top-11: 18, one VDD to VSS), from the router's last violations at the `pix_` pins; equivalence and the RTL match pass | sign-off, run top-12 |
-| Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist | sign-off, runs top-10 and top-11 |
-| Top power, IR drop, DRC | 2.0%; clean | 242.2 mW; sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same with version 1.6d); with the power spread over each partition's supply landings (`scripts/ir/spread`): VDD 1.31%, VSS 1.17% (build/ir_spread/t12; run top-11: 1.24% and 1.33%); the deck on run top-13's ECO route passes on the 368 of 1,836 windows that it draws (4,952 s; run top-11: 2 rules, 10 markers) | sign-off, runs top-11, top-12 and top-13 |
-| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-12's routed netlist before its ECO round (build/scan/t12; run top-11 the same) | `make scan-shift-*`, integration notes |
-| Flat timing across the hierarchy | 0 ps | before the ECO round: func setup −82.4 ps (into `u_dec6`) and hold −37.2 ps at SS, setup +136.6 ps and hold −48.4 ps at FF; shift hold −37.2 ps (SS) and −60.7 ps (FF); the worst hold ending inside a copy +7.6 ps (run top-11: −502.2, −77.3, −158.8, −92.8 and −13.6 ps) | `make flat-timing`, run top-12 with dec-10 (build/flat) |
+| Top detailed route | clean | after the ECO round: 46 violations after sixteen rounds of the fix stage's route, all but two at the centre channel's partition edges (13 of them V6 vias left on the V6 blockage inside those edges); the round's whole route left 41; run top-12 before the round: 36 (run top-11: 1,191); 987,951 um of wire | run top-14 (build/flow) |
+| Top routed setup and hold | 0 ps | after the ECO round: setup −19.3 ps at SS (6 endpoints, `u_dec1/cfg_rvalid` into the register slices), met at TT and FF; hold met at SS, −4.2 ps at TT (3 endpoints), −21.2 ps at FF (15 endpoints in func, 35 in shift, in the writeback writer); removal and output setup and hold met. Before the round (run top-12): setup −33.9 ps, hold −40.5 ps at FF (1,204 endpoints), removal −11.9 ps | sign-off, run top-14 (build/signoff/tapir_fbc_t14) |
+| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | after the ECO round: 26 pins over at SS (worst 452.4 ps), 21 at TT, 20 at FF (run top-12: 246, worst 668.4 ps); port register skew 62.7 ps at SS (6 of 1,933), 49.8 ps at TT (4), 54.5 ps at FF (2) (run top-12: 77.3 ps, 84); clock slew 97.0 ps at TT on 2 pins (110.7 ps) | sign-off, run top-14 |
+| Top LVS, equivalence, RTL match | clean | 8 shorts, none between supplies, from the router's last violations at the partitions' edges (run top-12: 13); equivalence and the RTL match pass | sign-off, run top-14 |
+| Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist | sign-off, run top-14 |
+| Top power, IR drop, DRC | 2.0%; clean | 242.4 mW; sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same with version 1.6d on runs top-11 to top-14); with the power spread over each partition's supply landings (`scripts/ir/spread`): VDD 1.30%, VSS 1.17% (build/ir_spread/t14; run top-12: 1.31% and 1.17%); the deck: passes on the 368 of 1,836 windows that it draws (2,832 s; run top-11: 2 rules, 10 markers) | sign-off, run top-14 |
+| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-14's netlist after the ECO round (build/scan/t14) | `make scan-shift-*`, integration notes |
+| Flat timing across the hierarchy | 0 ps | after the ECO round: func setup −57.2 ps (into `u_dec6`) and hold −4.7 ps at SS, setup +135.9 ps and hold −37.8 ps at FF (on input ports, whose budgets the flat session counts from a mean over every register, the partitions' included, so it reads port paths worse than sign-off does); shift hold −6.8 ps (SS) and −47.9 ps (FF); the worst hold ending inside a copy +8.9 ps, on paths out of a copy −19.4 ps (FF). Run top-12: −82.4, −37.2, +136.6 and −48.4 ps | `make flat-timing`, run top-14 with dec-10 (build/flat) |
 
 ## Status
 
-Found in run top-13: a whole detailed route after an ECO repair moves timing as far as a new route does (setup −111.2 ps and hold −71.1 ps at sign-off, against −13.0 and −3.0 ps on the repair's estimate), so the round now ends with a fix stage on that route (`tapir_fbc-eco-fix`: hold and removal repair with the resets' release timed, `constraints/tapir_fbc.release.sdc`, and only the touched nets routed). That stage's route stopped on `DRT-1231` in its third round, on a scan enable pin of a net that it had not touched, the fourth such stop, each on a scan pin of an `SDFHx1`; with the nets on scan pins within 3 um of the touched cells unrouted too (commit 805fade), a second attempt passed that round and six rounds without a stop, and was still running when this was written. The round's port register and slew repairs took (port skew at SS from 84 registers over to 6, slew from 246 pins to 56), but one leaf move hung a repeater on a net below itself and closed a loop in the clock tree (commit 06a9e0f fixes it). Every layout stage now runs at a pinned thread count, and the partition rebuilt from a clean checkout of commit 92fb83e is byte for byte run dec-10's up to its routed DEF and netlist. runs/tapir_fbc_13_eco.rst has the figures.
+Closed in run top-14: the ECO round ends with a routed, loop-free result. The round's repair and clock moves (27 gates, 6 port register leaves, with the check that a leaf never moves below itself) are routed whole from their guides, and a fix stage on that route repairs hold and removal with the resets' release timed (`constraints/tapir_fbc.release.sdc`) and routes only the touched nets and the nets on scan pins within 3 um of them, which now passes the round where earlier routes stopped on `DRT-1231`. At sign-off, setup went from −132.6 ps on the whole route to −19.3 ps, hold from −73.4 ps to −21.2 ps (FF), the removal on `rst_reg_n` is met, and the 1,010 hold endpoints at FF are down to 15. The fix stage's V6 blockage inside the partitions' east and west edges moved the vias off the east column's east edge, but at the centre channel, whose M7 carries the return trunks, 13 of 17 stayed on the blockage; an M7 blockage there before global routing is the next step. Found in run top-13: a whole detailed route after an ECO repair moves timing as far as a new route does, and one clock move closed a loop in the clock tree (fixed in commit 06a9e0f). runs/tapir_fbc_14_eco.rst and runs/tapir_fbc_13_eco.rst have the figures.
 
 Closed in run top-12: the centre channel's congestion and the trunk's detours. The global router halves a transition layer's capacity over a macro's obstruction on the layer below; M7 is one (its vias' M7 shapes are 0.84 of its pitch), so over the partitions M7 had half its tracks and the east column's trunk spilled into the centre channel and came back across the partitions' edges on M6. `grt_layers.tcl` gives M7 its capacity back there: 248 overflows against 851 on the same tree, and the detailed router, now sixteen rounds, left 36 violations against 1,191; setup before the ECO round went from −436.7 to −33.9 ps, and slew from 1,478 to 668 ps at worst. The ECO round routes in a session of its own from the repaired database and starts again on `DRT-1231` (`eco_route.tcl`, `scripts/flow/eco_route_retry`); its clock moves come after the incremental route has started and buffers left without a load are taken out (an attempt on run top-11 stopped on `DRT-0222` without that). The scan inputs have port buffers. runs/tapir_fbc_12_m7.rst has the figures.
 
@@ -63,7 +63,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: an ECO round with the loop fix whose last fixes route (the touched-net route stops on `DRT-1231`); a clean route of the top (36 router violations and 13 LVS shorts at the partitions' `pix_` pins in run top-12, 31 and 11 in run top-13: trunk nets on M7 just inside a partition's edge drop to M6 onto its obstruction and `pix_` pins); hold at every corner (−40.5 ps at FF before the ECO round) and the removal check on `rst_reg_n` in shift mode (−11.9 ps), which no hold repair so far has mended (runs top-9 to top-12); port register skew (77.3 ps at SS) and the W slice's clock gates, whose enables come from `axi_wready` and which sit early because their branches are deep; the partitions' inputs driven slowly, where the views' scalar setup constraints read the trunk into `u_dec6` better than flat timing (−30.0 against −82.4 ps); `make signoff` end to end from a clean checkout: the partition's part has run to its routed GDS and gives run dec-10's layout again, its ECO rounds, views and the top's part have not; revision B and the hand-off views.
+Open: the last setup and hold misses after the ECO round (setup −19.3 ps at SS, hold −21.2 ps at FF, 26 slew pins, port register skew 62.7 ps at SS, clock slew on 2 pins); a clean route of the top (46 router violations and 8 LVS shorts at the partitions' edges, where nets on M7 just inside an edge drop to M6 onto the partition's obstruction and pins); the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, reads the trunk into `u_dec6` no worse than −19.3 ps and flat timing reads −57.2 ps; flat timing's port budgets, which count from the mean over every register of the flat netlist; `make signoff` end to end from a clean checkout: the partition's part has run to its routed GDS and gives run dec-10's layout again, its ECO rounds, views and the top's part have not; revision B and the hand-off views.
 
 ## Layout of the repository
 
@@ -84,7 +84,7 @@ Open: an ECO round with the loop fix whose last fixes route (the touched-net rou
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 
-Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its checks cannot serve this design: at the top, its `ir` check draws each hardened partition's whole power from the top's grid at the partition's centre, so the drop it reports (3.07% VDD in run top-10) is that of one node, which no partition draws from. That row of signoff/pending stays open with a reason that starts with `tool:`, and `scripts/ir/spread` stands in for it: it solves each supply net in OpenROAD with the top's cells at their sign-off power and each partition's power spread over the top's M6-M7 landings on its supply straps, and holds the worst drop to the top's 2.0% share (`make signoff` runs it as `ir-spread`; `make check-spread-bad` puts each partition's power at one landing and must fail). Sign-off version 1.6d, run again on run top-11's route, gives the same figures (build/signoff/ir_retry_t11).
+Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its checks cannot serve this design: at the top, its `ir` check draws each hardened partition's whole power from the top's grid at the partition's centre, so the drop it reports (3.07% VDD in run top-10) is that of one node, which no partition draws from. That row of signoff/pending stays open with a reason that starts with `tool:`, and `scripts/ir/spread` stands in for it: it solves each supply net in OpenROAD with the top's cells at their sign-off power and each partition's power spread over the top's M6-M7 landings on its supply straps, and holds the worst drop to the top's 2.0% share (`make signoff` runs it as `ir-spread`; `make check-spread-bad` puts each partition's power at one landing and must fail). Sign-off version 1.6d gives the same figures on runs top-11 (build/signoff/ir_retry_t11), top-12 and top-14 (build/signoff/tapir_fbc_t14).
 
 ## Use
 
@@ -94,7 +94,7 @@ Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its che
 | `make fbc_dec-place` | The partition through placement; later stages are `fbc_dec-cts`, `fbc_dec-route`, `fbc_dec-final` |
 | `make fbc_dec-eco fbc_dec-views` | The two ECO rounds on the routed partition, then its views (one corner a session) and GDS for the top |
 | `make tapir_fbc-place` | The top level through placement, with the partition's views; later stages are `tapir_fbc-cts`, `tapir_fbc-grt`, `tapir_fbc-route`, `tapir_fbc-final` |
-| `make tapir_fbc-eco` | The ECO round on the routed top: the repair (`tapir_fbc-eco-repair`), a whole route of the repaired top from its guides (`tapir_fbc-eco-route`) and the last fixes on that route, with only the touched nets and the scan pins' nets near them routed (`tapir_fbc-eco-fix-repair`, `tapir_fbc-eco-fix-route`); each part can be run alone from the last one's database. Published as 7_eco.*, which sign-off reads |
+| `make tapir_fbc-eco` | The ECO round on the routed top: the repair (`tapir_fbc-eco-repair`), a whole route of the repaired top from its guides (`tapir_fbc-eco-route`) and the last fixes on that route, with only the touched nets, the scan pins' nets near them and the nets with a V6 via just inside a partition's edge routed, under a V6 blockage there (`tapir_fbc-eco-fix-repair`, `tapir_fbc-eco-fix-route`); each part can be run alone from the last one's database. Published as 7_eco.*, which sign-off reads |
 | `make tapir_fbc-clock-loops` | Fails on a loop in the clock tree of `CLOCK_LOOPS_ODB` (the top's 7_eco.odb by default) |
 | `make signoff` | Every level to GDS, the sign-off of both levels and the project's own checks, with a summary in build/signoff/summary.txt (hours) |
 | `make scan-shift-fbc_dec scan-shift-tapir_fbc flat-timing clock-skew` | The scan shift simulation, flat timing and clock report, each also run by `make signoff` |
