@@ -6,13 +6,16 @@
 # session of its own. The result is written as the fill stage of the flow
 # variant, whose final report and GDS the flow then makes as usual.
 #
-# rules.mk runs it twice:
+# rules.mk runs it three times:
 # - the round's repair, on the first route (flow variant eco), with the
 #   clock moves of port_clock.tcl; eco_route.tcl then routes the whole top
 #   again;
 # - the last fixes, on that route (flow variant fix), without clock moves
 #   (ECO_CLOCK_MOVES=0) and with the resets' release timed as well
-#   (ECO_EXTRA_SDC); eco_route.tcl then routes only the touched nets.
+#   (ECO_EXTRA_SDC); eco_route.tcl then routes only the touched nets;
+# - a second round of last fixes on that route (flow variant fix2), with
+#   the clock fixes of clock_fix.tcl (ECO_CLOCK_LOCAL, ECO_PORT_DELAY) and
+#   wider margins; again only the touched nets are routed.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -41,6 +44,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# A V6 blockage that an earlier fix stage's route left (edge_cut.tcl) is taken out
+source flow/tapir_fbc/edge_cut.tcl
+eco_edge_clear $block
+
 # Global routes follow every edit, with M7 open over the partitions. As in
 # the global-route stage, overflow is left to the detailed router: an ECO
 # round on run top-11 stopped at the end of the incremental route without
@@ -62,6 +69,24 @@ if {![info exists ::env(ECO_CLOCK_MOVES)] || $::env(ECO_CLOCK_MOVES)} {
   set clock_changed [gate_clock_balance slow]
   set clock_changed [dict merge $clock_changed [port_clock_balance slow]]
   port_clock_loops
+}
+
+# Registers with slow clock edges get a clock buffer of their own
+# (clock_fix.tcl): ECO_CLOCK_LOCAL gives the registers' clock slew limit at
+# the slow corner (ps) and the buffer cell. The buffers are placed and
+# routed below with the repair's.
+if {[env_var_exists_and_non_empty ECO_CLOCK_LOCAL]} {
+  source flow/tapir_fbc/clock_fix.tcl
+  utl::info FLW 921 "Register clock buffers: [eco_clock_locals {*}$::env(ECO_CLOCK_LOCAL)]."
+}
+
+# Port registers too early for the clocks check get delay buffers on their
+# clock pins (clock_fix.tcl): ECO_PORT_DELAY gives the limit and the margin
+# (ps) and the buffer cell.
+if {[env_var_exists_and_non_empty ECO_PORT_DELAY]} {
+  source flow/tapir_fbc/port_clock.tcl
+  source flow/tapir_fbc/clock_fix.tcl
+  utl::info FLW 924 "Port register delay buffers: [eco_port_delay {*}$::env(ECO_PORT_DELAY)]."
 }
 
 # Buffers that the moves left without a load
@@ -122,9 +147,14 @@ foreach name [dict keys $clock_changed] {
 }
 
 # Repair
-# Setup gets 5 ps of margin, since the rerouted nets move slack by a few ps.
+# Setup gets 5 ps of margin, since the rerouted nets move slack by a few ps
+# (ECO_SETUP_MARGIN, if set, instead).
+set setup_margin 5
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 repair_design_helper
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_worst_slack -max
 report_worst_slack -min

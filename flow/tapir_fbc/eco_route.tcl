@@ -8,7 +8,8 @@
 #   routed (the last fixes, a few hundred cells).
 # ECO_ROUTE_EDGE_CUT (um), if set, puts a V6 blockage of that width inside
 # each partition's east and west edges and takes the wires off the nets
-# with a V6 via there (edge_cut.tcl).
+# with a V6 via there (edge_cut.tcl); the blockage comes out again after the
+# route.
 #
 # An incremental detailed route, of the touched nets only, stopped in its
 # third round with DRT-1231 (a pin without an access point) in the ECO
@@ -126,6 +127,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 if {![design_is_routed]} {
   utl::error FLW 996 "The ECO round's route left nets unrouted."
+}
+if {[env_var_exists_and_non_empty ECO_ROUTE_EDGE_CUT]} {
+  eco_edge_clear $block
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

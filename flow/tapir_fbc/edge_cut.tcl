@@ -77,3 +77,67 @@ proc eco_edge_cut {block width} {
   utl::info FLW 918 "V6 blockage of $width um inside [llength $strips] block edges; $cleared nets with a V6 via there lose their wires."
   return $cleared
 }
+
+# The blockage goes again once the route is done, and before a later stage
+# reads the database: it is a routing aid, not part of the layout, and
+# sign-off would count each via left on it as a cut short of its own. Takes
+# out every obstruction on the given layers that lies within a hardened
+# block and returns their number (FLW-0922).
+proc eco_edge_clear {block {layers V6}} {
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set cleared 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ni $layers} {
+      continue
+    }
+    foreach inside $blocks {
+      if {[$box xMin] >= [$inside xMin] && [$box xMax] <= [$inside xMax]
+          && [$box yMin] >= [$inside yMin] && [$box yMax] <= [$inside yMax]} {
+        odb::dbObstruction_destroy $obstruction
+        incr cleared
+        break
+      }
+    }
+  }
+  utl::info FLW 922 "$cleared obstructions on [join $layers {, }] inside hardened blocks taken out."
+  return $cleared
+}
+
+# Strips of obstruction on the given layers, width um inside each hardened
+# block's west and east edges, for a route from the global route on
+# (grt_edge.tcl): with M7 and V6 closed there, no net runs on an M7 track
+# just inside an edge, and none drops to M6 there (FLW-0925; FLW-0919 on a
+# missing layer or block). Returns the number of strips.
+proc edge_strips {block width layers} {
+  set tech [[$block getDataBase] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set w [expr {round($width * $dbu)}]
+  set count 0
+  foreach name $layers {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 919 "The technology has no layer $name."
+    }
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach x1 [list [$box xMin] [expr {[$box xMax] - $w}]] {
+        odb::dbObstruction_create $block $layer $x1 [$box yMin] [expr {$x1 + $w}] [$box yMax]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 919 "No hardened block to put the edge strips in."
+  }
+  utl::info FLW 925 "Edge strips of $width um on [join $layers {, }]: $count obstructions."
+  return $count
+}

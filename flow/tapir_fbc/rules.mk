@@ -148,9 +148,17 @@ tapir_fbc-final: tapir_fbc-route
 #   variant fix; only the touched nets are routed, and the nets with a V6
 #   via just inside a partition's edge, under a V6 blockage there
 #   (edge_cut.tcl).
-# The fixes' results are published as 7_eco.*, and sign-off reads them.
+# - a second fix stage on that route's extraction, as the flow variant
+#   fix2 (clock_fix.tcl): a clock buffer of its own for each register
+#   whose clock edge is slow, and delay buffers on the clock pins of the
+#   port registers that are more than 38.9 ps early (the limit is 46.9 ps);
+#   then the repair with 10 ps of setup margin and 10 ps of hold margin;
+#   only the touched nets are routed, as in the first.
+# The second fix stage's results are published as 7_eco.*, and sign-off
+# reads them.
 TOP_ECO_RESULTS = $(BUILD)/results/asap7/tapir_fbc/eco
 TOP_FIX_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix
+TOP_FIX2_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix2
 ECO_ROUTE_END_ITERATION ?= $(TOP_ROUTE_END_ITERATION)
 
 # A route of the ECO round (eco_route.tcl) and the flow's final report and
@@ -171,17 +179,17 @@ endef
 ECO_SOURCE ?= $(call results,tapir_fbc)
 
 .PHONY: tapir_fbc-eco tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route tapir_fbc-eco-fix \
-  tapir_fbc-eco-fix-repair tapir_fbc-eco-fix-route
+  tapir_fbc-eco-fix-repair tapir_fbc-eco-fix-route tapir_fbc-eco-fix2-repair tapir_fbc-eco-fix2-route
 tapir_fbc-eco: tapir_fbc-final
-	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_FIX_RESULTS)/6_final.gds \
-	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
+	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_FIX2_RESULTS)/6_final.gds \
+	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/clock_fix.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
 	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
 	     constraints/tapir_fbc.release.sdc \
 	  -- $(MAKE) --no-print-directory tapir_fbc-eco-stage
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
-	  cp -p $(TOP_FIX_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
+	  cp -p $(TOP_FIX2_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
 	done
-	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=fix REPORT_STEM=7_eco
+	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=fix2 REPORT_STEM=7_eco
 
 # The parts can be run apart, each from the last one's database
 tapir_fbc-eco-stage:
@@ -203,6 +211,8 @@ tapir_fbc-eco-route:
 tapir_fbc-eco-fix:
 	@$(MAKE) --no-print-directory tapir_fbc-eco-fix-repair
 	@$(MAKE) --no-print-directory tapir_fbc-eco-fix-route
+	@$(MAKE) --no-print-directory tapir_fbc-eco-fix2-repair
+	@$(MAKE) --no-print-directory tapir_fbc-eco-fix2-route
 
 tapir_fbc-eco-fix-repair:
 	@rm -f $(TOP_FIX_RESULTS)/6_*
@@ -214,6 +224,43 @@ tapir_fbc-eco-fix-repair:
 
 tapir_fbc-eco-fix-route:
 	$(call eco_route_and_finish,fix,7_fix_route,7_fix_final,$(TOP_FIX_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
+
+# Clock fixes (clock_fix.tcl): register clock pins over 60 ps at the slow
+# corner, the clock slew limit at TT, which the flow does not load, get a
+# BUFx4 beside them; port registers more than 46.9 - 8 ps early get BUFx2
+# delay buffers.
+tapir_fbc-eco-fix2-repair:
+	@rm -f $(TOP_FIX2_RESULTS)/6_*
+	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco.tcl RUN_LOG_NAME_STEM=7_fix2 FLOW_VARIANT=fix2 \
+	  ECO_SOURCE=$(TOP_FIX_RESULTS) ECO_CLOCK_MOVES=0 ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
+	  ECO_CLOCK_LOCAL="60 BUFx4_ASAP7_75t_L" ECO_PORT_DELAY="46.9 8 BUFx2_ASAP7_75t_R" \
+	  ECO_SETUP_MARGIN=10 HOLD_SLACK_MARGIN=10 \
+	  > $(BUILD)/tapir_fbc/7_fix2.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_fix2.log; exit 1; }
+	@grep -h "FLW-097\|FLW-093\|FLW-092" $(BUILD)/tapir_fbc/7_fix2.log || true
+
+tapir_fbc-eco-fix2-route:
+	$(call eco_route_and_finish,fix2,7_fix2_route,7_fix2_final,$(TOP_FIX2_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
+
+# Trial of edge strips from the global route on (grt_edge.tcl), as the flow
+# variant edge: run top-12's clock tree routed again, globally and in
+# detail, with M7 and V6 closed 1 um inside every partition's east and west
+# edges. It stops after the detailed route, whose report
+# (reports/asap7/tapir_fbc/edge/5_route_drc.rpt) is what it is for; it
+# leaves the main flow's stages and stamps alone.
+TOP_EDGE_RESULTS = $(BUILD)/results/asap7/tapir_fbc/edge
+.PHONY: tapir_fbc-edge-trial
+tapir_fbc-edge-trial: tapir_fbc-cts
+	@mkdir -p $(TOP_EDGE_RESULTS)
+	@cp -p $(call results,tapir_fbc)/4_cts.odb $(call results,tapir_fbc)/4_cts.sdc $(TOP_EDGE_RESULTS)/
+	@$(orfs_top_route) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=edge run RUN_SCRIPT=flow/tapir_fbc/global_route.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt PRE_GLOBAL_ROUTE_TCL=flow/tapir_fbc/grt_edge.tcl EDGE_STRIP_WIDTH=1.0 \
+	  > $(BUILD)/tapir_fbc/edge_grt.log 2>&1 || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/edge_grt.log; exit 1; }
+	@grep -h "FLW-0925\|GRT-0096\|overflow" $(BUILD)/tapir_fbc/edge_grt.log | tail -3
+	@$(orfs_top_route) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=edge DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
+	  POST_DETAIL_ROUTE_TCL=flow/tapir_fbc/route_edge_after.tcl do-5_2_route \
+	  > $(BUILD)/tapir_fbc/edge_route.log 2>&1 || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/edge_route.log; exit 1; }
+	@grep -h "FLW-0922\|Number of violations\|DRT-0199" $(BUILD)/tapir_fbc/edge_route.log | tail -3
 
 # Loops in a saved database's clock tree (port_clock_loops): fails on any.
 # The ECO round runs the same check after its clock moves.
