@@ -256,3 +256,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 46 after the router
      - 8,281.0 um2 (sign-off, routed)
      - tapir_fbc_14_eco.rst
+   * - clean-1
+     - both
+     - a fresh clone with an empty build folder: the partition through both ECO rounds to its views (commit 1af3f23), the top through global route (commit f32b15e); every file compared with runs dec-10 and top-12 is the same, but for dates (clean_checkout_01.rst)
+     - as dec-10
+     - as dec-10
+     - as dec-10
+     - as top-12
+     - not routed (top)
+     - as dec-10 and top-12
+     - clean_checkout_01.rst
