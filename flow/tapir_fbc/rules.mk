@@ -262,6 +262,17 @@ tapir_fbc-edge-trial: tapir_fbc-cts
 	  > $(BUILD)/tapir_fbc/edge_route.log 2>&1 || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/edge_route.log; exit 1; }
 	@grep -h "FLW-0922\|Number of violations\|DRT-0199" $(BUILD)/tapir_fbc/edge_route.log | tail -3
 
+# Trial of a repeater and delay for the write-back encoder's clock net
+# (clock_repeater_trial.tcl) on a routed variant's database, the first fix
+# stage's by default; it writes nothing but its log
+TRIAL_VARIANT ?= fix
+.PHONY: tapir_fbc-clock-repeater-trial
+tapir_fbc-clock-repeater-trial:
+	@$(orfs_top_route) NUM_CORES=2 run RUN_SCRIPT=flow/tapir_fbc/clock_repeater_trial.tcl RUN_LOG_NAME_STEM=clock_repeater_trial \
+	  FLOW_VARIANT=$(TRIAL_VARIANT) TRIAL_DELAY_CELL=BUFx4_ASAP7_75t_L > $(BUILD)/tapir_fbc/clock_repeater_trial.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/clock_repeater_trial.log; exit 1; }
+	@grep -h "^TRIAL" $(BUILD)/tapir_fbc/clock_repeater_trial.log
+
 # Loops in a saved database's clock tree (port_clock_loops): fails on any.
 # The ECO round runs the same check after its clock moves.
 CLOCK_LOOPS_ODB ?= $(BUILD)/tapir_fbc/results/7_eco.odb
