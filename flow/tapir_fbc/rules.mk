@@ -243,20 +243,26 @@ tapir_fbc-eco-fix2-route:
 	$(call eco_route_and_finish,fix2,7_fix2_route,7_fix2_final,$(TOP_FIX2_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
 
 # Trial of edge strips from the global route on (grt_edge.tcl), as the flow
-# variant edge: run top-12's clock tree routed again, globally and in
-# detail, with M7 and V6 closed 1 um inside every partition's east and west
+# variant edge: the clock tree database of the main stages (run top-12's)
+# routed again, globally and in detail, with M7 and V6 closed 1 um inside every partition's east and west
 # edges. It stops after the detailed route, whose report
 # (reports/asap7/tapir_fbc/edge/5_route_drc.rpt) is what it is for; it
 # leaves the main flow's stages and stamps alone.
 TOP_EDGE_RESULTS = $(BUILD)/results/asap7/tapir_fbc/edge
-.PHONY: tapir_fbc-edge-trial
-tapir_fbc-edge-trial: tapir_fbc-cts
+.PHONY: tapir_fbc-edge-trial tapir_fbc-edge-grt tapir_fbc-edge-route
+tapir_fbc-edge-trial:
+	@$(MAKE) --no-print-directory tapir_fbc-edge-grt
+	@$(MAKE) --no-print-directory tapir_fbc-edge-route
+
+tapir_fbc-edge-grt: $(call results,tapir_fbc)/4_cts.odb
 	@mkdir -p $(TOP_EDGE_RESULTS)
 	@cp -p $(call results,tapir_fbc)/4_cts.odb $(call results,tapir_fbc)/4_cts.sdc $(TOP_EDGE_RESULTS)/
 	@$(orfs_top_route) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=edge run RUN_SCRIPT=flow/tapir_fbc/global_route.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt PRE_GLOBAL_ROUTE_TCL=flow/tapir_fbc/grt_edge.tcl EDGE_STRIP_WIDTH=1.0 \
 	  > $(BUILD)/tapir_fbc/edge_grt.log 2>&1 || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/edge_grt.log; exit 1; }
 	@grep -h "FLW-0925\|GRT-0096\|overflow" $(BUILD)/tapir_fbc/edge_grt.log | tail -3
+
+tapir_fbc-edge-route:
 	@$(orfs_top_route) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=edge DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
 	  POST_DETAIL_ROUTE_TCL=flow/tapir_fbc/route_edge_after.tcl do-5_2_route \
 	  > $(BUILD)/tapir_fbc/edge_route.log 2>&1 || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/edge_route.log; exit 1; }

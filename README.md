@@ -94,7 +94,9 @@ Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its che
 | `make fbc_dec-place` | The partition through placement; later stages are `fbc_dec-cts`, `fbc_dec-route`, `fbc_dec-final` |
 | `make fbc_dec-eco fbc_dec-views` | The two ECO rounds on the routed partition, then its views (one corner a session) and GDS for the top |
 | `make tapir_fbc-place` | The top level through placement, with the partition's views; later stages are `tapir_fbc-cts`, `tapir_fbc-grt`, `tapir_fbc-route`, `tapir_fbc-final` |
-| `make tapir_fbc-eco` | The ECO round on the routed top: the repair (`tapir_fbc-eco-repair`), a whole route of the repaired top from its guides (`tapir_fbc-eco-route`) and the last fixes on that route, with only the touched nets, the scan pins' nets near them and the nets with a V6 via just inside a partition's edge routed, under a V6 blockage there (`tapir_fbc-eco-fix-repair`, `tapir_fbc-eco-fix-route`); each part can be run alone from the last one's database. Published as 7_eco.*, which sign-off reads |
+| `make tapir_fbc-eco` | The ECO round on the routed top: the repair (`tapir_fbc-eco-repair`), a whole route of the repaired top from its guides (`tapir_fbc-eco-route`), the last fixes on that route, with only the touched nets, the scan pins' nets near them and the nets with a V6 via just inside a partition's edge routed, under a V6 blockage there (`tapir_fbc-eco-fix-repair`, `tapir_fbc-eco-fix-route`), and a second round of last fixes with the clock fixes of `flow/tapir_fbc/clock_fix.tcl` (`tapir_fbc-eco-fix2-repair`, `tapir_fbc-eco-fix2-route`); each part can be run alone from the last one's database. Published as 7_eco.*, which sign-off reads |
+| `make tapir_fbc-clock-repeater-trial` | Prints the clock latency and slew that a repeater and delay buffers on the write-back encoder's clock net would give, on a routed database (`TRIAL_VARIANT`, the first fix stage's by default); writes nothing else |
+| `make tapir_fbc-edge-trial` | Routes run top-12's clock tree again, globally and in detail, with M7 and V6 closed 1 um inside the partitions' east and west edges, as the flow variant `edge`; leaves the main stages alone |
 | `make tapir_fbc-clock-loops` | Fails on a loop in the clock tree of `CLOCK_LOOPS_ODB` (the top's 7_eco.odb by default) |
 | `make signoff` | Every level to GDS, the sign-off of both levels and the project's own checks, with a summary in build/signoff/summary.txt (hours) |
 | `make scan-shift-fbc_dec scan-shift-tapir_fbc flat-timing clock-skew` | The scan shift simulation, flat timing and clock report, each also run by `make signoff` |
