@@ -149,6 +149,7 @@ check-targets-top-bad:
 	grep -q "^FAIL channel widths" $(TARGETS_DIR)/top_bad.txt
 	grep -q "^FAIL partitions on their slots" $(TARGETS_DIR)/top_bad.txt
 	grep -q "^FAIL scan chain domains.*ends on synchronizer stage" $(TARGETS_DIR)/top_bad.txt
+	grep -q "^FAIL scan flops chained.*13 reset pipeline stages left out (specification: 14)" $(TARGETS_DIR)/top_bad.txt
 	@echo "check-targets-top-bad: every damage was found"
 
 # The routed partition with a wire on M7 and a supply pin on M5

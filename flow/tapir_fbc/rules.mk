@@ -154,11 +154,15 @@ tapir_fbc-final: tapir_fbc-route
 #   port registers that are more than 38.9 ps early (the limit is 46.9 ps);
 #   then the repair with 10 ps of setup margin and 10 ps of hold margin;
 #   only the touched nets are routed, as in the first.
-# The second fix stage's results are published as 7_eco.*, and sign-off
-# reads them.
+# - threshold swaps on the worst setup paths of that stage's route, which
+#   move no cell and change no wire, as the flow variant swap
+#   (eco_swap.tcl, vt_swap.tcl).
+# The swap stage's results are published as 7_eco.*, and sign-off reads
+# them.
 TOP_ECO_RESULTS = $(BUILD)/results/asap7/tapir_fbc/eco
 TOP_FIX_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix
 TOP_FIX2_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix2
+TOP_SWAP_RESULTS = $(BUILD)/results/asap7/tapir_fbc/swap
 ECO_ROUTE_END_ITERATION ?= $(TOP_ROUTE_END_ITERATION)
 
 # A route of the ECO round (eco_route.tcl) and the flow's final report and
@@ -179,17 +183,18 @@ endef
 ECO_SOURCE ?= $(call results,tapir_fbc)
 
 .PHONY: tapir_fbc-eco tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route tapir_fbc-eco-fix \
-  tapir_fbc-eco-fix-repair tapir_fbc-eco-fix-route tapir_fbc-eco-fix2-repair tapir_fbc-eco-fix2-route
+  tapir_fbc-eco-fix-repair tapir_fbc-eco-fix-route tapir_fbc-eco-fix2-repair tapir_fbc-eco-fix2-route \
+  tapir_fbc-eco-swap
 tapir_fbc-eco: tapir_fbc-final
-	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_FIX2_RESULTS)/6_final.gds \
-	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/clock_fix.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
+	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_SWAP_RESULTS)/6_final.gds \
+	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/clock_fix.tcl flow/tapir_fbc/eco_swap.tcl flow/tapir_fbc/vt_swap.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
 	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
 	     constraints/tapir_fbc.release.sdc \
 	  -- $(MAKE) --no-print-directory tapir_fbc-eco-stage
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
-	  cp -p $(TOP_FIX2_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
+	  cp -p $(TOP_SWAP_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
 	done
-	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=fix2 REPORT_STEM=7_eco
+	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=swap REPORT_STEM=7_eco
 
 # The parts can be run apart, each from the last one's database
 tapir_fbc-eco-stage:
@@ -213,6 +218,7 @@ tapir_fbc-eco-fix:
 	@$(MAKE) --no-print-directory tapir_fbc-eco-fix-route
 	@$(MAKE) --no-print-directory tapir_fbc-eco-fix2-repair
 	@$(MAKE) --no-print-directory tapir_fbc-eco-fix2-route
+	@$(MAKE) --no-print-directory tapir_fbc-eco-swap
 
 tapir_fbc-eco-fix-repair:
 	@rm -f $(TOP_FIX_RESULTS)/6_*
@@ -241,6 +247,20 @@ tapir_fbc-eco-fix2-repair:
 
 tapir_fbc-eco-fix2-route:
 	$(call eco_route_and_finish,fix2,7_fix2_route,7_fix2_final,$(TOP_FIX2_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
+
+# Threshold swaps on the second fix stage's route (eco_swap.tcl): the worst
+# paths of up to 100 endpoints below 15 ps of setup slack at the slow
+# corner; then the flow's final report and GDS
+tapir_fbc-eco-swap:
+	@rm -f $(TOP_SWAP_RESULTS)/6_*
+	@$(orfs_top_route) NUM_CORES=2 run RUN_SCRIPT=flow/tapir_fbc/eco_swap.tcl RUN_LOG_NAME_STEM=7_swap FLOW_VARIANT=swap \
+	  ECO_SOURCE=$(TOP_FIX2_RESULTS) ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc ECO_VT_SWAP="15 100" \
+	  > $(BUILD)/tapir_fbc/7_swap.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_swap.log; exit 1; }
+	@grep -h "FLW-0926\|^worst" $(BUILD)/tapir_fbc/7_swap.log || true
+	@cp $(TOP_SWAP_RESULTS)/6_1_fill.sdc $(TOP_SWAP_RESULTS)/6_final.sdc
+	@$(orfs_top_route) NUM_CORES=$(TOP_FIX_ROUTE_THREADS) FLOW_VARIANT=swap do-6_report do-gds > $(BUILD)/tapir_fbc/7_swap_final.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_swap_final.log; exit 1; }
 
 # Trial of edge strips from the global route on (grt_edge.tcl), as the flow
 # variant edge: the clock tree database of the main stages (run top-12's)

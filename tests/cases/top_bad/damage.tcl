@@ -1,7 +1,8 @@
 # Writes a damaged copy of the placed top that check_targets must reject: a
 # cell moves into the keep-out, a north pin moves beyond the west 95% of the
-# width, the east column of partitions moves 2 um east, and the register
-# domain's chain ends on the first stage of the acknowledge synchronizer.
+# width, the east column of partitions moves 2 um east, the register
+# domain's chain ends on the first stage of the acknowledge synchronizer,
+# and one of the core reset pipeline's 14 stages is gone.
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,8 +22,9 @@ foreach inst [$block getInsts] {
 place_pin -pin_name axi_awvalid -layer M5 -location [list [expr {0.97 * $die_width}] 355.32] \
   -pin_size {0.024 0.4} -force_to_die_boundary
 
-# The east column 2 um east, which widens the center channel
-foreach layer {1 3 5 7} {
+# The east column (even layers since run top-9) 2 um east, which widens the
+# center channel
+foreach layer {0 2 4 6} {
   set inst [$block findInst u_dec$layer]
   lassign [$inst getLocation] x y
   $inst setPlacementStatus PLACED
@@ -46,5 +48,12 @@ if {$cut != 1} {
 set scan_out [$block findBTerm {scan_out[35]}]
 $scan_out disconnect
 $scan_out connect $net
+
+# One reset pipeline stage fewer
+set stage [$block findInst {u_reset.trunk_rst_n$_DFF_PN0_}]
+if {$stage eq "NULL"} {
+  error "no reset pipeline stage u_reset.trunk_rst_n"
+}
+odb::dbInst_destroy $stage
 
 write_db $::env(BAD_ODB)
