@@ -248,9 +248,9 @@ tapir_fbc-eco-fix2-repair:
 tapir_fbc-eco-fix2-route:
 	$(call eco_route_and_finish,fix2,7_fix2_route,7_fix2_final,$(TOP_FIX2_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
 
-# Threshold swaps on the second fix stage's route (eco_swap.tcl): the worst
-# paths of up to 100 endpoints below 15 ps of setup slack at the slow
-# corner; then the flow's final report and GDS
+# Threshold swaps on the second fix stage's route (eco_swap.tcl): to SLVT on
+# the worst paths of up to 100 endpoints below 15 ps of setup slack at the
+# slow corner; then the flow's final report and GDS
 tapir_fbc-eco-swap:
 	@rm -f $(TOP_SWAP_RESULTS)/6_*
 	@$(orfs_top_route) NUM_CORES=2 run RUN_SCRIPT=flow/tapir_fbc/eco_swap.tcl RUN_LOG_NAME_STEM=7_swap FLOW_VARIANT=swap \
