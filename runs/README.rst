@@ -256,6 +256,16 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 46 after the router
      - 8,281.0 um2 (sign-off, routed)
      - tapir_fbc_14_eco.rst
+   * - top-15
+     - tapir_fbc
+     - ECO round continued on run top-14's route: a second fix stage (register clock buffers, delay buffers on early port registers, repair with 10 ps margins, touched-net route, 39 violations), then threshold swaps on the worst setup paths (no cell moves); whole sign-off with the deck (build/signoff/tapir_fbc_t15final), unfinished in its deck: no verdict yet, 20 passed, the open checks on the pending list
+     - −3.9 (routed, sign-off)
+     - −3.9 (sign-off, 1 endpoint)
+     - −15.8 (FF, shift)
+     - —
+     - 39 after the router
+     - not recorded (sign-off unfinished)
+     - tapir_fbc_15_fix2.rst
    * - clean-1
      - both
      - a fresh clone with an empty build folder: the partition through both ECO rounds to its views (commit 1af3f23), the top through global route (commit f32b15e); every file compared with runs dec-10 and top-12 is the same, but for dates (clean_checkout_01.rst)
