@@ -208,9 +208,9 @@ build/signoff/tapir_fbc_t15final`` on ``7_eco`` (the whole run with the
 deck and the function checks, ``build/signoff_t15final.log``). A first
 attempt was killed by the kernel for want of memory after 13 minutes, with
 flat timing and the scan simulation beside it; this one ran alone. Verdict:
-no verdict yet. The run had not finished its deck (99 of its 368 windows
-drawn) when this record was written, and the checks that sign-off makes
-after the deck had not run. 20 checks had passed: lock, size, placement,
+no verdict. The run was stopped in its deck, after 47 minutes, with 121
+of its 368 windows drawn, so that the landing's checks could have the
+machine; the checks that sign-off makes after the deck did not run. 20 checks had passed: lock, size, placement,
 design, structure, crossings, equivalence, bench, grid, coverage, macros,
 parasitics, corners, power, the RTL match, the gate simulation, mutants,
 exceptions, constraints and sdc. Open, each on signoff/pending: slack,

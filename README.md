@@ -6,7 +6,7 @@ Tapir-FBC is the lossless framebuffer compression codec of a mobile application 
 
 The routed top level after its ECO round (run top-15, build/flow, `7_eco.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 39 violations are too small to show; they lie at the partitions' east and west edges.
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top is routed to GDS and through its ECO round (runs top-14 and top-15): the repair and clock moves, a whole route of the repaired top, two fix stages whose touched nets alone are routed, and threshold swaps that change no wire. Its whole sign-off with the deck (build/signoff/tapir_fbc_t15final) has no verdict yet: it had not finished its deck when this was written (run top-14's route passed the deck); 20 checks pass, among them equivalence, the RTL match, structure, crossings, constraints, power, the gate simulation, the bench, coverage and mutants, and every failing check is on the pending list. Open, each with its figure in signoff/pending: setup −3.9 ps at SS (1 endpoint) and hold −11.0 ps (func) and −15.8 ps (shift) at FF (all at one register), slew on 20 pins and port register skew at FF (54.6 ps, 2 registers), both from one clock net, 39 router violations and 8 LVS shorts at the partitions' edges, and the IR drop (a `tool:` row, below).
+The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top is routed to GDS and through its ECO round (runs top-14 and top-15): the repair and clock moves, a whole route of the repaired top, two fix stages whose touched nets alone are routed, and threshold swaps that change no wire. Its whole sign-off with the deck (build/signoff/tapir_fbc_t15final) has no verdict: it was stopped in its deck, 121 of 368 windows drawn (run top-14's route passed the deck); 20 checks pass, among them equivalence, the RTL match, structure, crossings, constraints, power, the gate simulation, the bench, coverage and mutants, and every failing check is on the pending list. Open, each with its figure in signoff/pending: setup −3.9 ps at SS (1 endpoint) and hold −11.0 ps (func) and −15.8 ps (shift) at FF (all at one register), slew on 20 pins and port register skew at FF (54.6 ps, 2 registers), both from one clock net, 39 router violations and 8 LVS shorts at the partitions' edges, and the IR drop (a `tool:` row, below).
 
 ## Targets and results
 
