@@ -258,13 +258,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - tapir_fbc_14_eco.rst
    * - top-15
      - tapir_fbc
-     - ECO round continued on run top-14's route: a second fix stage (register clock buffers, delay buffers on early port registers, repair with 10 ps margins, touched-net route, 39 violations), then threshold swaps on the worst setup paths (no cell moves); whole sign-off with the deck (build/signoff/tapir_fbc_t15final), stopped in its deck: no verdict, 20 passed, the open checks on the pending list
+     - ECO round continued on run top-14's route: a second fix stage (register clock buffers, delay buffers on early port registers, repair with 10 ps margins, touched-net route, 39 violations), then threshold swaps on the worst setup paths (no cell moves); whole sign-off with the deck (build/signoff/tapir_fbc_t15final), stopped in its deck; run again to its end the next session: SIGNOFF OPEN, 23 passed, the deck passes, the open checks on the pending list (build/signoff/tapir_fbc_t15v)
      - −3.9 (routed, sign-off)
      - −3.9 (sign-off, 1 endpoint)
      - −15.8 (FF, shift)
      - —
      - 39 after the router
-     - not recorded (sign-off unfinished)
+     - 8,348.7 um2 (sign-off, routed)
      - tapir_fbc_15_fix2.rst
    * - clean-1
      - both

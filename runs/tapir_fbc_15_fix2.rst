@@ -72,7 +72,9 @@ has to see it. Three attempts, none of them committed, each stopped:
   in its first round once the latency shift was seen to be the fault.
 
 ``make tapir_fbc-clock-repeater-trial`` (commit fb7481e,
-``flow/tapir_fbc/clock_repeater_trial.tcl``, on run top-14's database)
+``flow/tapir_fbc/clock_repeater_trial.tcl``, on run top-14's database;
+the script was later replaced by the clock stage's ``eco_clock_split`` in
+``flow/tapir_fbc/clock_fix.tcl``, and is kept in the history)
 measures what keeps the latency instead: a BUFx24 at the leaves' centroid
 driving them, fed by the old driver, and delay buffers in front of it.
 Rising clock arrival in ps at ``clkbuf_leaf_27``'s input and at
@@ -215,8 +217,18 @@ design, structure, crossings, equivalence, bench, grid, coverage, macros,
 parasitics, corners, power, the RTL match, the gate simulation, mutants,
 exceptions, constraints and sdc. Open, each on signoff/pending: slack,
 electrical, clocks, lvs, routing and ir (the ``tool:`` row). Its
-``--record`` has not written, so runs/signoff.csv still holds run top-14's
-figures.
+``--record`` did not write.
+
+The same command ran again on the same ``7_eco``, alone to its end, the
+next session (``--out build/signoff/tapir_fbc_t15v``,
+``build/signoff_t15v.log``, 119 minutes, of which the deck took 73):
+``SIGNOFF OPEN tapir_fbc (not signed off): 23 passed; open: routing, ir,
+lvs, slack, clocks, electrical``. Every figure of the checks above is the
+same as in ``tapir_fbc_t15final``. The three checks that the stopped run
+had not reached pass: ``drc`` (the deck on 368 of the die's 1,836
+windows; 185,602 markers lie in 18 rules that stock blocks break too and
+are not judged), ``levels`` and ``goals``. Its ``--record`` wrote
+runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -265,10 +277,9 @@ figures.
      - 3.0689% / 2.769%
      - 3.0689% / 2.769%
 
-The deck is not judged on this layout yet; run top-14's, which differs from
-it only in the nets that the second fix stage routed again, passed on the
-same 368 windows. Power: 242.0 mW, as the IR stand-in reads sign-off's power
-files.
+The deck passes on this layout (``tapir_fbc_t15v``, 368 windows), as it did
+on run top-14's. Power: 242.47 mW at sign-off (``tapir_fbc_t15v``); 242.0 mW
+as the IR stand-in reads sign-off's power files.
 
 The sign-off of the second fix stage before the swaps (``-j 6``,
 ``build/signoff/tapir_fbc_t15``, ``build/signoff_t15.log``) was stopped
