@@ -51,6 +51,8 @@ help:
 	@echo "check-share-bad                                 the IR share check on damaged reports, which must fail"
 	@echo "check-spread-bad                                the spread IR check with each partition drawn at one landing, which must fail"
 	@echo "signoff                                         every level to GDS, the sign-off runs and the own checks (hours)"
+	@echo "handoff                                         revision A's hand-off views and reports in build/handoff/A"
+	@echo "check-pin-list-bad                              the pin list on a pin off every edge, which must fail"
 
 # Layer decoder partition
 
@@ -256,3 +258,4 @@ ci:
 -include flow/signoff.mk
 -include flow/scan.mk
 -include flow/flat.mk
+-include flow/handoff.mk

@@ -161,3 +161,159 @@ proc eco_port_delay {limit margin buffer_cell} {
   }
   return $added
 }
+
+# A long clock net split at its loads, with its latency kept
+#
+# clknet_2_3_1_clk_core_regs runs 204 um of M4 and M5 from
+# clkbuf_2_3_1_clk_core_regs, at the centre channel's junction below
+# u_dec0, to the write-back encoder's 18 leaf buffers above u_dec0. At run
+# top-15's sign-off their inputs saw up to 432.0 ps of slew at SS and
+# 473.1 ps at FF (limit 320 ps), and the same wire put two port registers
+# on those leaves 54.6 ps late at FF (limit 46.9 ps).
+# A trial (make tapir_fbc-clock-repeater-trial, commit fb7481e, since
+# replaced by this procedure) measured on run top-14's database
+# that a BUFx24 at the leaves' centroid, with one BUFx4 in front of it,
+# keeps the slow corner's arrival at the leaves (+0.4 ps on placement
+# estimates) and takes the fast corner's 42 ps earlier, with 52 ps of slew
+# at the leaves.
+#
+# eco_clock_split puts a leaf_cell at the centroid of the net's loads,
+# driving them on a new net (clock_split_leaves_net), and delay_cell
+# buffers in front of it, beside it on the driver's side. The old driver
+# keeps the long wire, now to the first of them (clock_split_feed_net).
+# The number of delay buffers, up to max_delays, is the smallest whose
+# mean slow-corner arrival at the loads, on placement estimates for every
+# net, is no more than tolerance (ps) earlier than the same estimate
+# before the split; each count is reported (FLW-0945). The extraction is
+# read again at the end, so its new nets have no parasitics: the stage
+# that calls this routes and extracts them before any repair
+# (rules.mk, tapir_fbc-eco-clk3). Returns the names of the new cells.
+proc eco_clock_split {net_name leaf_cell delay_cell max_delays tolerance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 946 "No net $net_name to split."
+  }
+  foreach cell [list $leaf_cell $delay_cell] {
+    if {[[ord::get_db] findMaster $cell] eq "NULL"} {
+      utl::error FLW 946 "No cell $cell for the clock split."
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 946 "Net $net_name has no driver."
+  }
+  set loads {}
+  set names {}
+  set sx 0
+  set sy 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend loads $iterm
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {![llength $loads]} {
+    utl::error FLW 946 "Net $net_name has no load."
+  }
+  set cx [expr {$sx / [llength $loads]}]
+  set cy [expr {$sy / [llength $loads]}]
+  set dbox [[$driver getInst] getBBox]
+  set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
+  set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
+
+  # Mean arrival at the loads (ps) at a scene, and the worst slew there
+  proc split_mean {names scene} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    foreach name $names {
+      set time [port_clock_arrival [get_pins $name] $scene]
+      if {$time eq ""} {
+        utl::error FLW 947 "No clock arrival at $name ($scene)."
+      }
+      set sum [expr {$sum + $time}]
+    }
+    return [expr {$sum / [llength $names]}]
+  }
+  # The one load of a new net
+  proc split_load {net} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    utl::error FLW 947 "Net [$net getName] has no load."
+  }
+  proc split_slew {names} {
+    set worst 0.0
+    foreach name $names {
+      set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+    }
+    return $worst
+  }
+  utl::info FLW 945 [format "%s on the extraction: loads at %.1f ps (slow) and %.1f ps (fast), slew up to %.1f ps." \
+    $net_name [split_mean $names slow] [split_mean $names fast] [split_slew $names]]
+  estimate_parasitics -placement
+  set target [split_mean $names slow]
+  utl::info FLW 945 [format "%s on placement estimates: loads at %.1f ps (slow) and %.1f ps (fast), slew up to %.1f ps." \
+    $net_name $target [split_mean $names fast] [split_slew $names]]
+
+  # The leaf cell at the centroid, fed from the old driver
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_cell] clock_split_leaf]
+  set leaves [odb::dbNet_create $block clock_split_leaves_net]
+  $leaves setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $leaves
+  }
+  [$leaf findITerm Y] connect $leaves
+  $leaf setLocation $cx $cy
+  $leaf setPlacementStatus PLACED
+  set feed [odb::dbNet_create $block clock_split_feed_net]
+  $feed setSigType CLOCK
+  $driver disconnect
+  $driver connect $feed
+  odb::dbNet_destroy $net
+  [$leaf findITerm A] connect $feed
+  set cells [list clock_split_leaf]
+
+  # Delay buffers until the slow corner's latency is kept, each one step
+  # nearer the driver
+  set length [expr {hypot($dx - $cx, $dy - $cy)}]
+  set step [expr {3.0 * $dbu}]
+  set master [[ord::get_db] findMaster $delay_cell]
+  for {set count 0} {1} {incr count} {
+    estimate_parasitics -placement
+    set mean [split_mean $names slow]
+    utl::info FLW 945 [format "%d delay buffers: loads at %.1f ps (slow) and %.1f ps (fast) on placement estimates, slew up to %.1f ps at the loads and %.1f ps at the first new cell." \
+      $count $mean [split_mean $names fast] [split_slew $names] [get_property [port_clock_pin [split_load $feed]] slew_max]]
+    if {$mean >= $target - $tolerance || $count >= $max_delays} {
+      break
+    }
+    set name "clock_split_delay_$count"
+    set delay [odb::dbInst_create $block $master $name]
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType CLOCK
+    # The new buffer goes between the feed and the first new cell
+    set first [split_load $feed]
+    $first disconnect
+    $first connect $delayed
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delayed
+    set fraction [expr {$length > 0 ? min(1.0, ($count + 1) * $step / $length) : 0.0}]
+    $delay setLocation [expr {round($cx + ($dx - $cx) * $fraction)}] [expr {round($cy + ($dy - $cy) * $fraction)}]
+    $delay setPlacementStatus PLACED
+    lappend cells $name
+  }
+  if {$mean < $target - $tolerance} {
+    utl::warn FLW 948 [format "%s: %d delay buffers leave the loads %.1f ps early at the slow corner on placement estimates." \
+      $net_name $max_delays [expr {$target - $mean}]]
+  }
+  eco_load_spef $::env(ECO_SOURCE)
+  return $cells
+}

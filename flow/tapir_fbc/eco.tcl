@@ -6,7 +6,7 @@
 # session of its own. The result is written as the fill stage of the flow
 # variant, whose final report and GDS the flow then makes as usual.
 #
-# rules.mk runs it three times:
+# rules.mk runs it five times:
 # - the round's repair, on the first route (flow variant eco), with the
 #   clock moves of port_clock.tcl; eco_route.tcl then routes the whole top
 #   again;
@@ -15,33 +15,37 @@
 #   (ECO_EXTRA_SDC); eco_route.tcl then routes only the touched nets;
 # - a second round of last fixes on that route (flow variant fix2), with
 #   the clock fixes of clock_fix.tcl (ECO_CLOCK_LOCAL, ECO_PORT_DELAY) and
-#   wider margins; again only the touched nets are routed.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE)/6_final.odb
-source $::env(LAYER_PARASITICS_FILE)
+#   wider margins; again only the touched nets are routed;
+# - a clock stage on the threshold swaps' route (flow variant clk3), which
+#   splits the write-back encoder's long clock net (ECO_CLOCK_SPLIT) and
+#   repairs nothing (ECO_REPAIR=0); only its nets are routed, and the route
+#   is extracted;
+# - a third round of last fixes on that extraction (flow variant fix3),
+#   with the settings of the second, input buffers moved to their ports
+#   (ECO_INPUT_BUFFERS) and threshold swaps after the repair (ECO_VT_SWAP).
+# The routed top with its extraction and constraints (eco_load.tcl)
+source flow/tapir_fbc/eco_load.tcl
+eco_load $::env(ECO_SOURCE)
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Extracted parasitics, then the constraints against the built tree
-# The kit has one set of extraction rules, so both corners read one SPEF.
-set ::clock_tree_built 1
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
-}
-read_sdc $::env(FLOW_SDC_FILE)
-if {[env_var_exists_and_non_empty ECO_EXTRA_SDC]} {
-  read_sdc $::env(ECO_EXTRA_SDC)
-}
-report_worst_slack -max
-report_worst_slack -min
-
 # Cells and places before the round
+# In a stage with threshold swaps (ECO_VT_SWAP), a cell is named by its
+# master without the threshold flavour: in the kit's LEFs an SLVT, LVT or
+# RVT cell differs from its twins only in its implant layers, so a swap
+# neither moves a cell nor needs a new wire. The earlier stages count a
+# change of threshold as a resize, as they did when they ran.
+proc eco_cell_key {inst} {
+  set master [[$inst getMaster] getName]
+  if {[env_var_exists_and_non_empty ECO_VT_SWAP]} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master {} master
+  }
+  return [list $master [$inst getLocation]]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [eco_cell_key $inst]
 }
 
 # A V6 blockage that an earlier fix stage's route left (edge_cut.tcl) is taken out
@@ -87,6 +91,26 @@ if {[env_var_exists_and_non_empty ECO_PORT_DELAY]} {
   source flow/tapir_fbc/port_clock.tcl
   source flow/tapir_fbc/clock_fix.tcl
   utl::info FLW 924 "Port register delay buffers: [eco_port_delay {*}$::env(ECO_PORT_DELAY)]."
+}
+
+# Input buffers far from their ports, on failing input paths, go to the
+# ports (port_buffers.tcl): ECO_INPUT_BUFFERS gives the slack limit (ps, at
+# the slow corner) and the distance limit (um).
+if {[env_var_exists_and_non_empty ECO_INPUT_BUFFERS]} {
+  source flow/tapir_fbc/port_buffers.tcl
+  utl::info FLW 955 "Input buffers moved to their ports: [eco_input_buffers {*}$::env(ECO_INPUT_BUFFERS)]."
+}
+
+# A long clock net split at its loads, with its latency kept
+# (eco_clock_split in clock_fix.tcl): ECO_CLOCK_SPLIT gives the net, the
+# leaf and delay cells, the most delay buffers and the tolerance (ps). The
+# new nets have no parasitics in this session, so the stage that splits
+# repairs nothing (ECO_REPAIR=0); it is routed and extracted before the next
+# repair (rules.mk, tapir_fbc-eco-clk3).
+if {[env_var_exists_and_non_empty ECO_CLOCK_SPLIT]} {
+  source flow/tapir_fbc/port_clock.tcl
+  source flow/tapir_fbc/clock_fix.tcl
+  utl::info FLW 949 "Clock split cells: [eco_clock_split {*}$::env(ECO_CLOCK_SPLIT)]."
 }
 
 # Buffers that the moves left without a load
@@ -153,18 +177,33 @@ set setup_margin 5
 if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
-repair_design_helper
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-report_worst_slack -max
-report_worst_slack -min
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  repair_design_helper
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  report_worst_slack -max
+  report_worst_slack -min
+} else {
+  utl::info FLW 949 "No repair in this stage (ECO_REPAIR=0)."
+}
 
-# Only new and resized cells move in legalization
+# Threshold swaps on the worst setup paths after the repair (vt_swap.tcl):
+# ECO_VT_SWAP gives the margin (ps) and the number of endpoints. In the
+# second fix stage they ran as a stage of their own on its route
+# (eco_swap.tcl); here they cost no route of their own.
+if {[env_var_exists_and_non_empty ECO_VT_SWAP]} {
+  source flow/tapir_fbc/vt_swap.tcl
+  eco_vt_swap {*}$::env(ECO_VT_SWAP)
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+# Only new, resized and moved cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      && [dict get $before $name] eq [eco_cell_key $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -179,8 +218,7 @@ global_route -end_incremental -allow_congestion
 set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [eco_cell_key $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -7,21 +7,8 @@
 # (rules.mk, tapir_fbc-eco-swap). No cell moves and no wire changes: in the
 # kit's LEFs an SLVT cell differs from its LVT and RVT twins only in its
 # implant layers, so the route and its extraction stay as they are.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE)/6_final.odb
-source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
-}
-read_sdc $::env(FLOW_SDC_FILE)
-if {[env_var_exists_and_non_empty ECO_EXTRA_SDC]} {
-  read_sdc $::env(ECO_EXTRA_SDC)
-}
-report_worst_slack -max
-report_worst_slack -min
+source flow/tapir_fbc/eco_load.tcl
+eco_load $::env(ECO_SOURCE)
 
 source flow/tapir_fbc/vt_swap.tcl
 eco_vt_swap {*}$::env(ECO_VT_SWAP)

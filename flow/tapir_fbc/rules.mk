@@ -156,13 +156,21 @@ tapir_fbc-final: tapir_fbc-route
 #   only the touched nets are routed, as in the first.
 # - threshold swaps on the worst setup paths of that stage's route, which
 #   move no cell and change no wire, as the flow variant swap
-#   (eco_swap.tcl, vt_swap.tcl).
-# The swap stage's results are published as 7_eco.*, and sign-off reads
-# them.
+#   (eco_swap.tcl, vt_swap.tcl);
+# - a clock stage on that (flow variant clk3), which splits the write-back
+#   encoder's long clock net and repairs nothing; its nets are routed and
+#   extracted;
+# - a third fix stage on that extraction (fix3) with the second's settings,
+#   input buffers moved to their ports and threshold swaps in the same
+#   session.
+# The third fix stage's results are published as 7_eco.*, and sign-off
+# reads them.
 TOP_ECO_RESULTS = $(BUILD)/results/asap7/tapir_fbc/eco
 TOP_FIX_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix
 TOP_FIX2_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix2
 TOP_SWAP_RESULTS = $(BUILD)/results/asap7/tapir_fbc/swap
+TOP_CLK3_RESULTS = $(BUILD)/results/asap7/tapir_fbc/clk3
+TOP_FIX3_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix3
 ECO_ROUTE_END_ITERATION ?= $(TOP_ROUTE_END_ITERATION)
 
 # A route of the ECO round (eco_route.tcl) and the flow's final report and
@@ -184,17 +192,30 @@ ECO_SOURCE ?= $(call results,tapir_fbc)
 
 .PHONY: tapir_fbc-eco tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route tapir_fbc-eco-fix \
   tapir_fbc-eco-fix-repair tapir_fbc-eco-fix-route tapir_fbc-eco-fix2-repair tapir_fbc-eco-fix2-route \
-  tapir_fbc-eco-swap
+  tapir_fbc-eco-swap tapir_fbc-eco-clk3-repair tapir_fbc-eco-clk3-route tapir_fbc-eco-fix3-repair \
+  tapir_fbc-eco-fix3-route
 tapir_fbc-eco: tapir_fbc-final
-	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_SWAP_RESULTS)/6_final.gds \
-	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/clock_fix.tcl flow/tapir_fbc/eco_swap.tcl flow/tapir_fbc/vt_swap.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
+	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_FIX3_RESULTS)/6_final.gds \
+	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_load.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/clock_fix.tcl flow/tapir_fbc/port_buffers.tcl flow/tapir_fbc/eco_swap.tcl flow/tapir_fbc/vt_swap.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
 	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
 	     constraints/tapir_fbc.release.sdc \
 	  -- $(MAKE) --no-print-directory tapir_fbc-eco-stage
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
-	  cp -p $(TOP_SWAP_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
+	  cp -p $(TOP_FIX3_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
 	done
-	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=swap REPORT_STEM=7_eco
+	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=fix3 REPORT_STEM=7_eco
+
+# A repair part of the ECO round (eco.tcl): flow variant, source results,
+# log stem, eco.tcl's settings. Its result is the repaired database that
+# the next route part routes.
+define eco_repair_stage
+	@mkdir -p $(BUILD)/tapir_fbc/results
+	@rm -f $(BUILD)/results/asap7/tapir_fbc/$(1)/6_*
+	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco.tcl RUN_LOG_NAME_STEM=$(3) FLOW_VARIANT=$(1) \
+	  ECO_SOURCE=$(2) $(4) > $(BUILD)/tapir_fbc/$(3).log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/$(3).log; exit 1; }
+	@grep -h "FLW-09[2-7]" $(BUILD)/tapir_fbc/$(3).log || true
+endef
 
 # The parts can be run apart, each from the last one's database
 tapir_fbc-eco-stage:
@@ -203,12 +224,7 @@ tapir_fbc-eco-stage:
 	@$(MAKE) --no-print-directory tapir_fbc-eco-fix
 
 tapir_fbc-eco-repair:
-	@mkdir -p $(BUILD)/tapir_fbc/results
-	@rm -f $(TOP_ECO_RESULTS)/6_*
-	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco \
-	  ECO_SOURCE=$(ECO_SOURCE) > $(BUILD)/tapir_fbc/7_eco.log 2>&1 \
-	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_eco.log; exit 1; }
-	@grep -h "FLW-097" $(BUILD)/tapir_fbc/7_eco.log || true
+	$(call eco_repair_stage,eco,$(ECO_SOURCE),7_eco,)
 
 tapir_fbc-eco-route:
 	$(call eco_route_and_finish,eco,7_eco_route,7_eco_final,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUTE_THREADS),ECO_ROUTE_SCOPE=all)
@@ -219,14 +235,13 @@ tapir_fbc-eco-fix:
 	@$(MAKE) --no-print-directory tapir_fbc-eco-fix2-repair
 	@$(MAKE) --no-print-directory tapir_fbc-eco-fix2-route
 	@$(MAKE) --no-print-directory tapir_fbc-eco-swap
+	@$(MAKE) --no-print-directory tapir_fbc-eco-clk3-repair
+	@$(MAKE) --no-print-directory tapir_fbc-eco-clk3-route
+	@$(MAKE) --no-print-directory tapir_fbc-eco-fix3-repair
+	@$(MAKE) --no-print-directory tapir_fbc-eco-fix3-route
 
 tapir_fbc-eco-fix-repair:
-	@rm -f $(TOP_FIX_RESULTS)/6_*
-	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco.tcl RUN_LOG_NAME_STEM=7_fix FLOW_VARIANT=fix \
-	  ECO_SOURCE=$(TOP_ECO_RESULTS) ECO_CLOCK_MOVES=0 ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
-	  > $(BUILD)/tapir_fbc/7_fix.log 2>&1 \
-	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_fix.log; exit 1; }
-	@grep -h "FLW-097" $(BUILD)/tapir_fbc/7_fix.log || true
+	$(call eco_repair_stage,fix,$(TOP_ECO_RESULTS),7_fix,ECO_CLOCK_MOVES=0 ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc)
 
 tapir_fbc-eco-fix-route:
 	$(call eco_route_and_finish,fix,7_fix_route,7_fix_final,$(TOP_FIX_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
@@ -236,31 +251,64 @@ tapir_fbc-eco-fix-route:
 # BUFx4 beside them; port registers more than 46.9 - 8 ps early get BUFx2
 # delay buffers.
 tapir_fbc-eco-fix2-repair:
-	@rm -f $(TOP_FIX2_RESULTS)/6_*
-	@$(orfs_top_route) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco.tcl RUN_LOG_NAME_STEM=7_fix2 FLOW_VARIANT=fix2 \
-	  ECO_SOURCE=$(TOP_FIX_RESULTS) ECO_CLOCK_MOVES=0 ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
-	  ECO_CLOCK_LOCAL="60 BUFx4_ASAP7_75t_L" ECO_PORT_DELAY="46.9 8 BUFx2_ASAP7_75t_R" \
-	  ECO_SETUP_MARGIN=10 HOLD_SLACK_MARGIN=10 \
-	  > $(BUILD)/tapir_fbc/7_fix2.log 2>&1 \
-	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_fix2.log; exit 1; }
-	@grep -h "FLW-097\|FLW-093\|FLW-092" $(BUILD)/tapir_fbc/7_fix2.log || true
+	$(call eco_repair_stage,fix2,$(TOP_FIX_RESULTS),7_fix2,ECO_CLOCK_MOVES=0 ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
+	  ECO_CLOCK_LOCAL="60 BUFx4_ASAP7_75t_L" ECO_PORT_DELAY="46.9 8 BUFx2_ASAP7_75t_R" ECO_SETUP_MARGIN=10 HOLD_SLACK_MARGIN=10)
 
 tapir_fbc-eco-fix2-route:
 	$(call eco_route_and_finish,fix2,7_fix2_route,7_fix2_final,$(TOP_FIX2_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
 
-# Threshold swaps on the second fix stage's route (eco_swap.tcl): to SLVT on
-# the worst paths of up to 100 endpoints below 15 ps of setup slack at the
-# slow corner; then the flow's final report and GDS
+# Threshold swaps on a fix stage's route (eco_swap.tcl): to SLVT on the
+# worst paths of up to 100 endpoints below 15 ps of setup slack at the slow
+# corner; then the flow's final report and GDS. Flow variant, source
+# results, log stem.
+define eco_swap_stage
+	@rm -f $(BUILD)/results/asap7/tapir_fbc/$(1)/6_*
+	@$(orfs_top_route) NUM_CORES=2 run RUN_SCRIPT=flow/tapir_fbc/eco_swap.tcl RUN_LOG_NAME_STEM=$(3) FLOW_VARIANT=$(1) \
+	  ECO_SOURCE=$(2) ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc ECO_VT_SWAP="15 100" \
+	  > $(BUILD)/tapir_fbc/$(3).log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/$(3).log; exit 1; }
+	@grep -h "FLW-0926\|^worst" $(BUILD)/tapir_fbc/$(3).log || true
+	@cp $(BUILD)/results/asap7/tapir_fbc/$(1)/6_1_fill.sdc $(BUILD)/results/asap7/tapir_fbc/$(1)/6_final.sdc
+	@$(orfs_top_route) NUM_CORES=$(TOP_FIX_ROUTE_THREADS) FLOW_VARIANT=$(1) do-6_report do-gds > $(BUILD)/tapir_fbc/$(3)_final.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/$(3)_final.log; exit 1; }
+endef
+
 tapir_fbc-eco-swap:
-	@rm -f $(TOP_SWAP_RESULTS)/6_*
-	@$(orfs_top_route) NUM_CORES=2 run RUN_SCRIPT=flow/tapir_fbc/eco_swap.tcl RUN_LOG_NAME_STEM=7_swap FLOW_VARIANT=swap \
-	  ECO_SOURCE=$(TOP_FIX2_RESULTS) ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc ECO_VT_SWAP="15 100" \
-	  > $(BUILD)/tapir_fbc/7_swap.log 2>&1 \
-	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_swap.log; exit 1; }
-	@grep -h "FLW-0926\|^worst" $(BUILD)/tapir_fbc/7_swap.log || true
-	@cp $(TOP_SWAP_RESULTS)/6_1_fill.sdc $(TOP_SWAP_RESULTS)/6_final.sdc
-	@$(orfs_top_route) NUM_CORES=$(TOP_FIX_ROUTE_THREADS) FLOW_VARIANT=swap do-6_report do-gds > $(BUILD)/tapir_fbc/7_swap_final.log 2>&1 \
-	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_swap_final.log; exit 1; }
+	$(call eco_swap_stage,swap,$(TOP_FIX2_RESULTS),7_swap)
+
+# Clock stage on the threshold swaps' route (flow variant clk3): the
+# write-back encoder's clock net split at its 18 leaves, with a BUFx24 at
+# their centroid and up to three BUFx4 delay buffers in front of it, as
+# many as keep the slow corner's arrival at the leaves within 3 ps on
+# placement estimates (eco_clock_split, clock_fix.tcl). Nothing is
+# repaired. Only the touched nets are routed, and the route is extracted
+# by the flow's final report, without a GDS, for the next fix stage.
+tapir_fbc-eco-clk3-repair:
+	$(call eco_repair_stage,clk3,$(TOP_SWAP_RESULTS),7_clk3,ECO_CLOCK_MOVES=0 ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc ECO_REPAIR=0 \
+	  ECO_CLOCK_SPLIT="clknet_2_3_1_clk_core_regs BUFx24_ASAP7_75t_L BUFx4_ASAP7_75t_L 3 3")
+
+tapir_fbc-eco-clk3-route:
+	@$(orfs_top_route) NUM_CORES=$(TOP_FIX_ROUTE_THREADS) run RUN_SCRIPT=flow/tapir_fbc/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=7_clk3_route FLOW_VARIANT=clk3 ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 \
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) > $(BUILD)/tapir_fbc/7_clk3_route.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_clk3_route.log; exit 1; }
+	@grep -h "FLW-0994\|FLW-0917\|DRT-0199" $(BUILD)/tapir_fbc/7_clk3_route.log || true
+	@cp $(TOP_CLK3_RESULTS)/6_1_fill.sdc $(TOP_CLK3_RESULTS)/6_final.sdc
+	@$(orfs_top_route) NUM_CORES=$(TOP_FIX_ROUTE_THREADS) FLOW_VARIANT=clk3 do-6_report > $(BUILD)/tapir_fbc/7_clk3_final.log 2>&1 \
+	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/7_clk3_final.log; exit 1; }
+
+# Third fix stage on the clock stage's extraction (flow variant fix3), with
+# the second's settings, input buffers more than 20 um from their ports
+# moved to them where a setup path from the port has less than 10 ps
+# (port_buffers.tcl), and the swap stage's threshold swaps after the repair
+# in the same session, so that they cost no route of their own
+tapir_fbc-eco-fix3-repair:
+	$(call eco_repair_stage,fix3,$(TOP_CLK3_RESULTS),7_fix3,ECO_CLOCK_MOVES=0 ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
+	  ECO_CLOCK_LOCAL="60 BUFx4_ASAP7_75t_L" ECO_PORT_DELAY="46.9 8 BUFx2_ASAP7_75t_R" ECO_INPUT_BUFFERS="10 20" \
+	  ECO_VT_SWAP="15 100" ECO_SETUP_MARGIN=10 HOLD_SLACK_MARGIN=10)
+
+tapir_fbc-eco-fix3-route:
+	$(call eco_route_and_finish,fix3,7_fix3_route,7_fix3_final,$(TOP_FIX3_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
 
 # Trial of edge strips from the global route on (grt_edge.tcl), as the flow
 # variant edge: the clock tree database of the main stages (run top-12's)
@@ -288,16 +336,6 @@ tapir_fbc-edge-route:
 	  > $(BUILD)/tapir_fbc/edge_route.log 2>&1 || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/edge_route.log; exit 1; }
 	@grep -h "FLW-0922\|Number of violations\|DRT-0199" $(BUILD)/tapir_fbc/edge_route.log | tail -3
 
-# Trial of a repeater and delay for the write-back encoder's clock net
-# (clock_repeater_trial.tcl) on a routed variant's database, the first fix
-# stage's by default; it writes nothing but its log
-TRIAL_VARIANT ?= fix
-.PHONY: tapir_fbc-clock-repeater-trial
-tapir_fbc-clock-repeater-trial:
-	@$(orfs_top_route) NUM_CORES=2 run RUN_SCRIPT=flow/tapir_fbc/clock_repeater_trial.tcl RUN_LOG_NAME_STEM=clock_repeater_trial \
-	  FLOW_VARIANT=$(TRIAL_VARIANT) TRIAL_DELAY_CELL=BUFx4_ASAP7_75t_L > $(BUILD)/tapir_fbc/clock_repeater_trial.log 2>&1 \
-	  || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/clock_repeater_trial.log; exit 1; }
-	@grep -h "^TRIAL" $(BUILD)/tapir_fbc/clock_repeater_trial.log
 
 # Loops in a saved database's clock tree (port_clock_loops): fails on any.
 # The ECO round runs the same check after its clock moves.

@@ -1,6 +1,10 @@
-# Timing view of the routed partition at one corner, and its LEF abstract.
-# Each corner has a session of its own: with several corners loaded, every
-# view gets the slow corner's clock-to-output, which hides hold at the top.
+# Timing view of a routed level at one corner, and its LEF abstract: the
+# partition's for the top, and the top's for hand-off. Each corner has a
+# session of its own: with several corners loaded, every view gets the slow
+# corner's clock-to-output, which hides hold at the level above.
+# VIEW_CELL names the level (fbc_dec by default), VIEW_SOURCE the folder of
+# its database and extraction (RESULTS_DIR by default) and VIEW_STAGE their
+# stem (6_final by default).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -10,11 +14,13 @@ if {[llength $corner] != 1} {
 }
 
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
-read_db $::env(RESULTS_DIR)/$stage.odb
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : $::env(RESULTS_DIR)}]
+set cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "fbc_dec"}]
+read_db $source/$stage.odb
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $source/$stage.spef]} {
+  read_spef $source/$stage.spef
   read_sdc $::env(VIEW_SDC)
 } else {
   utl::warn FLW 961 "No parasitics extracted for $stage, so the views rest on placement estimates."
@@ -26,7 +32,7 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name fbc_dec_$corner -cell_name fbc_dec $::env(VIEW_DIR)/fbc_dec_$corner.lib
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $::env(VIEW_DIR)/${cell}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/fbc_dec.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$cell.lef
 }

@@ -6,7 +6,7 @@ Tapir-FBC is the lossless framebuffer compression codec of a mobile application 
 
 The routed top level after its ECO round (run top-15, build/flow, `7_eco.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 39 violations are too small to show; they lie at the partitions' east and west edges.
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top is routed to GDS and through its ECO round (runs top-14 and top-15): the repair and clock moves, a whole route of the repaired top, two fix stages whose touched nets alone are routed, and threshold swaps that change no wire. Its whole sign-off with the deck (build/signoff/tapir_fbc_t15final) has no verdict: it was stopped in its deck, 121 of 368 windows drawn (run top-14's route passed the deck); 20 checks pass, among them equivalence, the RTL match, structure, crossings, constraints, power, the gate simulation, the bench, coverage and mutants, and every failing check is on the pending list. Open, each with its figure in signoff/pending: setup −3.9 ps at SS (1 endpoint) and hold −11.0 ps (func) and −15.8 ps (shift) at FF (all at one register), slew on 20 pins and port register skew at FF (54.6 ps, 2 registers), both from one clock net, 39 router violations and 8 LVS shorts at the partitions' edges, and the IR drop (a `tool:` row, below).
+The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top is routed to GDS and through its ECO round (runs top-14 and top-15): the repair and clock moves, a whole route of the repaired top, two fix stages whose touched nets alone are routed, and threshold swaps that change no wire. Its whole sign-off with the deck gives `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v): 23 checks pass, among them the deck (368 windows), equivalence, the RTL match, structure, crossings, constraints, power, the gate simulation, the bench, coverage and mutants, and every failing check is on the pending list. Open, each with its figure in signoff/pending: setup −3.9 ps at SS (1 endpoint) and hold −11.0 ps (func) and −15.8 ps (shift) at FF (all at one register), slew on 20 pins and port register skew at FF (54.6 ps, 2 registers), both from one clock net, 39 router violations and 8 LVS shorts at the partitions' edges, and the IR drop (a `tool:` row, below).
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | after the ECO round: 20 pins over at every corner (worst 432.0 ps at SS, 473.1 ps at FF), 18 of them the leaf inputs on the write-back encoder's 204 um clock net (run top-14: 26 at SS, worst 452.4 ps; run top-12: 246, worst 668.4 ps); port register skew met at SS and TT, 54.6 ps at FF on 2 registers of that net's leaves (run top-14: 62.7 ps at SS, 6 registers); clock slew met (run top-14: 97.0 ps at TT on 2 pins) | sign-off, run top-15 |
 | Top LVS, equivalence, RTL match | clean | 8 shorts, none between supplies, from the router's last violations at the partitions' edges (run top-14: 8, run top-12: 13); equivalence and the RTL match pass | sign-off, run top-15 |
 | Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist | sign-off, run top-15 |
-| Top power, IR drop, DRC | 2.0%; clean | 242.0 mW (the IR stand-in's reading of sign-off's power files, run top-15; 242.4 mW at sign-off, run top-14); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same with version 1.6d on runs top-11 to top-15); with the power spread over each partition's supply landings (`scripts/ir/spread`): VDD 1.30%, VSS 1.17% (build/ir_spread/t15final; run top-14 the same); the deck: passes on the 368 of 1,836 windows that it draws on run top-14's route (2,832 s), not finished on run top-15's | sign-off, runs top-14 and top-15 |
+| Top power, IR drop, DRC | 2.0%; clean | 242.5 mW at sign-off (run top-15, build/signoff/tapir_fbc_t15v; 242.0 mW in the IR stand-in's reading of its power files); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same with version 1.6d on runs top-11 to top-15); with the power spread over each partition's supply landings (`scripts/ir/spread`): VDD 1.30%, VSS 1.17% (build/ir_spread/t15final; run top-14 the same); the deck: passes on the 368 of 1,836 windows that it draws (run top-15, build/signoff/tapir_fbc_t15v; run top-14 the same) | sign-off, run top-15 |
 | Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-15's netlist after the ECO round (build/scan/t15final) | `make scan-shift-*`, integration notes |
 | Flat timing across the hierarchy | 0 ps | after the ECO round: func setup −25.3 ps (into `u_dec7`) and hold −5.3 ps at SS, setup +135.8 ps and hold −50.4 ps at FF (on input ports, whose budgets the flat session counts from a mean over every register, the partitions' included, so it reads port paths worse than sign-off does); shift hold −21.2 ps (SS) and −63.0 ps (FF); the worst hold ending inside a copy +8.9 ps, on paths out of a copy −13.5 ps (FF). Run top-14: −57.2, −4.7, +135.9 and −37.8 ps | `make flat-timing`, run top-15 with dec-10 (build/flat) |
 
@@ -96,10 +96,11 @@ Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its che
 | `make fbc_dec-place` | The partition through placement; later stages are `fbc_dec-cts`, `fbc_dec-route`, `fbc_dec-final` |
 | `make fbc_dec-eco fbc_dec-views` | The two ECO rounds on the routed partition, then its views (one corner a session) and GDS for the top |
 | `make tapir_fbc-place` | The top level through placement, with the partition's views; later stages are `tapir_fbc-cts`, `tapir_fbc-grt`, `tapir_fbc-route`, `tapir_fbc-final` |
-| `make tapir_fbc-eco` | The ECO round on the routed top: the repair (`tapir_fbc-eco-repair`), a whole route of the repaired top from its guides (`tapir_fbc-eco-route`), the last fixes on that route, with only the touched nets, the scan pins' nets near them and the nets with a V6 via just inside a partition's edge routed, under a V6 blockage there (`tapir_fbc-eco-fix-repair`, `tapir_fbc-eco-fix-route`), and a second round of last fixes with the clock fixes of `flow/tapir_fbc/clock_fix.tcl` (`tapir_fbc-eco-fix2-repair`, `tapir_fbc-eco-fix2-route`); each part can be run alone from the last one's database. Published as 7_eco.*, which sign-off reads |
-| `make tapir_fbc-clock-repeater-trial` | Prints the clock latency and slew that a repeater and delay buffers on the write-back encoder's clock net would give, on a routed database (`TRIAL_VARIANT`, the first fix stage's by default); writes nothing else |
+| `make tapir_fbc-eco` | The ECO round on the routed top: the repair (`tapir_fbc-eco-repair`), a whole route of the repaired top from its guides (`tapir_fbc-eco-route`), the last fixes on that route, with only the touched nets, the scan pins' nets near them and the nets with a V6 via just inside a partition's edge routed, under a V6 blockage there (`tapir_fbc-eco-fix-repair`, `tapir_fbc-eco-fix-route`), a second round of last fixes with the clock fixes of `flow/tapir_fbc/clock_fix.tcl` (`tapir_fbc-eco-fix2-repair`, `tapir_fbc-eco-fix2-route`), threshold swaps on that route (`tapir_fbc-eco-swap`), a clock stage that splits the write-back encoder's long clock net at its leaves and only routes and extracts it (`tapir_fbc-eco-clk3-repair`, `tapir_fbc-eco-clk3-route`), and a third round of last fixes on that extraction, with input buffers moved to their ports and threshold swaps in the same session (`tapir_fbc-eco-fix3-repair`, `tapir_fbc-eco-fix3-route`); each part can be run alone from the last one's database. The third round's result is published as 7_eco.*, which sign-off reads |
 | `make tapir_fbc-edge-trial` | Routes run top-12's clock tree again, globally and in detail, with M7 and V6 closed 1 um inside the partitions' east and west edges, as the flow variant `edge`; leaves the main stages alone |
 | `make tapir_fbc-clock-loops` | Fails on a loop in the clock tree of `CLOCK_LOOPS_ODB` (the top's 7_eco.odb by default) |
+| `make handoff` | Revision A's hand-off in build/handoff/A: the top's GDS, netlist, DEF and extraction from 7_eco, its timing views at three corners and LEF abstract (`tapir_fbc-views`, one corner a session), the constraints by mode, the partition's GDS, abstract, views, netlist and extraction, the top's pin list (`scripts/flow/pin_list.py`), `make signoff`'s timing and IR reports, and a SHA-256 manifest; `make handoff-files` gathers from what is built |
+| `make check-pin-list-bad` | The pin list on a DEF with a pin off every edge, which must fail |
 | `make signoff` | Every level to GDS, the sign-off of both levels and the project's own checks, with a summary in build/signoff/summary.txt (hours) |
 | `make scan-shift-fbc_dec scan-shift-tapir_fbc flat-timing clock-skew` | The scan shift simulation, flat timing and clock report, each also run by `make signoff` |
 | `python3 model/fbc_model.py --selftest` | The reference model's own test |
