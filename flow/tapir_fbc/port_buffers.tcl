@@ -61,8 +61,8 @@ proc eco_input_buffers {slack_limit distance_limit} {
       continue
     }
     # The core row nearest the port, at the port's other coordinate
-    set width [$box dx]
-    set height [$box dy]
+    set width [$box getDX]
+    set height [$box getDY]
     set x [expr {min(max($px - $width / 2, [$core xMin]), [$core xMax] - $width)}]
     set y [expr {min(max($py - $height / 2, [$core yMin]), [$core yMax] - $height)}]
     $inst setLocation $x $y
