@@ -199,9 +199,80 @@ if {[llength $failures]} {
   stop "parasitics incomplete"
 }
 
+# Port budgets against the top's own registers
+# The constraints take each clock's port budgets from at_mean_arrival
+# (sign-off's sdc.tcl), the register nearest the mean clock arrival over
+# every register that the session sees. Here those include the copies'
+# registers, which sign-off's top view does not see (it times each copy
+# through the partition's Liberty view): at FF their mean lay 74.9 ps
+# before the top's own registers' (run top-14), and the flat session read
+# input-port hold worse than sign-off. The constraints are read with each
+# at_mean_arrival call replaced by flat_at_mean_arrival, which takes the
+# mean at each corner over the registers outside the copies, and the
+# register outside them whose arrival is nearest that mean at the worst
+# corner. Without copies (the partition alone) the two choose alike.
+proc flat_at_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set copy_names [dict keys $::copies]
+  set own [dict create]
+  dict for {pin corners} $pins {
+    if {[lindex [split [sta::get_full_name $pin] /] 0] ni $copy_names} {
+      dict set own $pin $corners
+    }
+  }
+  if {![dict size $own]} {
+    stop "no register of $name outside the copies for its port budgets"
+  }
+  set own_means [dict create]
+  dict for {corner_name all_mean} $means {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $own {
+      if {[dict exists $corners $corner_name]} {
+        set sum [expr {$sum + [dict get $corners $corner_name]}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      stop "no register of $name outside the copies at corner $corner_name"
+    }
+    dict set own_means $corner_name [expr {$sum / $count}]
+  }
+  set best ""
+  set best_off 0.0
+  dict for {pin corners} $own {
+    set off 0.0
+    dict for {corner_name time} $corners {
+      set off [expr {max($off, abs($time - [dict get $own_means $corner_name]))}]
+    }
+    if {$best eq "" || $off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  dict for {corner_name all_mean} $means {
+    note [format "port budgets of %s at %s: mean %s ps over %d registers outside the copies (%s ps over all %d), reference %s" \
+      $name $corner_name [ps [dict get $own_means $corner_name]] [dict size $own] [ps $all_mean] [dict size $pins] \
+      [sta::get_full_name $best]]
+  }
+  return [list -clock $name -reference_pin $best]
+}
+
 # Constraints, with the tree built
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set handle [open $::env(FLAT_SDC)]
+set constraints [read $handle]
+close $handle
+set replaced [regsub -all {\[at_mean_arrival } $constraints {[flat_at_mean_arrival } constraints]
+set flat_sdc "[file rootname $::env(FLAT_REPORT)].sdc"
+set handle [open $flat_sdc w]
+puts -nonewline $handle $constraints
+close $handle
+note "constraints: $::env(FLAT_SDC), its $replaced at_mean_arrival calls counted over the registers outside the copies ($flat_sdc)"
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # A clock gate whose test enable is held at 1 passes no rising edge in
