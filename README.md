@@ -41,7 +41,7 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist | sign-off, run top-15 |
 | Top power, IR drop, DRC | 2.0%; clean | 242.5 mW at sign-off (run top-15, build/signoff/tapir_fbc_t15v; 242.0 mW in the IR stand-in's reading of its power files); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same with version 1.6d on runs top-11 to top-15); with the power spread over each partition's supply landings (`scripts/ir/spread`): VDD 1.30%, VSS 1.17% (build/ir_spread/t15final; run top-14 the same); the deck: passes on the 368 of 1,836 windows that it draws (run top-15, build/signoff/tapir_fbc_t15v; run top-14 the same) | sign-off, run top-15 |
 | Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-15's netlist after the ECO round (build/scan/t15final) | `make scan-shift-*`, integration notes |
-| Flat timing across the hierarchy | 0 ps | after the ECO round: func setup −25.3 ps (into `u_dec7`) and hold −5.3 ps at SS, setup +135.8 ps and hold −50.4 ps at FF (on input ports, whose budgets the flat session counts from a mean over every register, the partitions' included, so it reads port paths worse than sign-off does); shift hold −21.2 ps (SS) and −63.0 ps (FF); the worst hold ending inside a copy +8.9 ps, on paths out of a copy −13.5 ps (FF). Run top-14: −57.2, −4.7, +135.9 and −37.8 ps | `make flat-timing`, run top-15 with dec-10 (build/flat) |
+| Flat timing across the hierarchy | 0 ps | after the ECO round, with the port budgets counted from the top's own registers as sign-off's top view counts them: func setup −25.3 ps (into `u_dec7`) and hold +16.5 ps at SS, setup +175.0 ps and hold −13.5 ps at FF (out of `u_dec1` into the arbiter, where sign-off through the partition's view reads no miss); shift hold +2.1 ps (SS) and −13.5 ps (FF); the worst hold ending inside a copy +8.9 ps. Run top-14: −57.2, −4.7, +135.9 and −37.8 ps (budgets then from every flat register) | `make flat-timing`, run top-15 with dec-10 (build/flat_t15v) |
 
 ## Status
 
@@ -65,7 +65,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: the last misses after the ECO round (setup −3.9 ps at SS on one clock gate enable behind an input port budget; hold −11.0 ps in func and −15.8 ps in shift at FF at `u_arbiter.u_ar_slice.out_valid`; slew on 20 pins and port register skew at FF, 54.6 ps on 2 registers, from the write-back encoder's long clock net, whose repeater needs a clock stage of its own); a clean route of the top (39 router violations and 8 LVS shorts at the partitions' edges, where nets on M7 just inside an edge drop to M6 onto the partition's obstruction and pins; `make tapir_fbc-edge-trial` routes with M7 and V6 closed inside the edges from the global route on: its global route ran, 258 overflows against 248, its detailed route has not); the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, reads no miss into the copies and flat timing reads −25.3 ps into `u_dec7`; flat timing's port budgets, which count from the mean over every register of the flat netlist; `make signoff` end to end from a clean checkout: a fresh clone rebuilds the partition to its views and the top to its global route the same as runs dec-10 and top-12 (runs/clean_checkout_01.rst), the top's route, ECO round and the sign-off from it have not run; revision B and the hand-off views.
+Open: the last misses after the ECO round (setup −3.9 ps at SS on one clock gate enable behind an input port budget; hold −11.0 ps in func and −15.8 ps in shift at FF at `u_arbiter.u_ar_slice.out_valid`; slew on 20 pins and port register skew at FF, 54.6 ps on 2 registers, from the write-back encoder's long clock net, whose repeater needs a clock stage of its own); a clean route of the top (39 router violations and 8 LVS shorts at the partitions' edges, where nets on M7 just inside an edge drop to M6 onto the partition's obstruction and pins; `make tapir_fbc-edge-trial` routes with M7 and V6 closed inside the edges from the global route on: its global route ran, 258 overflows against 248, its detailed route has not); the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, reads no miss into the copies and flat timing reads −25.3 ps into `u_dec7`, and hold at FF on paths out of a copy, −13.5 ps in flat timing and met through the view; `make signoff` end to end from a clean checkout: a fresh clone rebuilds the partition to its views and the top to its global route the same as runs dec-10 and top-12 (runs/clean_checkout_01.rst), the top's route, ECO round and the sign-off from it have not run; revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
 
 ## Layout of the repository
 
