@@ -266,6 +266,16 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 39 after the router
      - 8,348.7 um2 (sign-off, routed)
      - tapir_fbc_15_fix2.rst
+   * - top-16
+     - tapir_fbc
+     - ECO round continued on run top-15's route: a clock stage that splits the write-back encoder's long clock net at its leaves (routed and extracted alone, 24 violations), then a third fix stage on its extraction (repair with 10 ps margins, input buffer of ``axi_wready`` moved to its port, threshold swaps in the same session, touched-net route); sign-off of the checks that those stages touch only (``--only``, no verdict, build/signoff/tapir_fbc_t16): hold met everywhere, slew on 2 pins
+     - −4.3 (routed, sign-off ``--only``)
+     - −4.3 (1 endpoint)
+     - met (every corner and mode)
+     - —
+     - 31 after the router
+     - not recorded (no whole run)
+     - tapir_fbc_16_clock_split.rst
    * - clean-1
      - both
      - a fresh clone with an empty build folder: the partition through both ECO rounds to its views (commit 1af3f23), the top through global route (commit f32b15e); every file compared with runs dec-10 and top-12 is the same, but for dates (clean_checkout_01.rst)

@@ -2,11 +2,11 @@
 
 Tapir-FBC is the lossless framebuffer compression codec of a mobile application processor's display path, in ASAP7 at 1066.7 MHz. It decodes eight compressed display layers for the compositor and encodes one writeback surface, through one 256-bit AXI4 master. It is built as eight copies of one hardened layer decoder partition (`fbc_dec`) and a top level (`tapir_fbc`) with the AXI master, the read arbiter and return distribution, the writeback encoder, the link slices and a register port.
 
-![The routed top level after its ECO round: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the global route's over-capacity gcells marked on the rows' north edges](runs/img/tapir_fbc_15_fix2.png)
+![The routed top level after its ECO round: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the global route's over-capacity gcells marked on the rows' north edges](runs/img/tapir_fbc_16_clock_split.png)
 
-The routed top level after its ECO round (run top-15, build/flow, `7_eco.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 39 violations are too small to show; they lie at the partitions' east and west edges.
+The routed top level after its ECO round (run top-16, build/flow, `7_eco.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 31 violations are too small to show; they lie at the partitions' east and west edges.
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top is routed to GDS and through its ECO round (runs top-14 and top-15): the repair and clock moves, a whole route of the repaired top, two fix stages whose touched nets alone are routed, and threshold swaps that change no wire. Its whole sign-off with the deck gives `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v): 23 checks pass, among them the deck (368 windows), equivalence, the RTL match, structure, crossings, constraints, power, the gate simulation, the bench, coverage and mutants, and every failing check is on the pending list. Open, each with its figure in signoff/pending: setup −3.9 ps at SS (1 endpoint) and hold −11.0 ps (func) and −15.8 ps (shift) at FF (all at one register), slew on 20 pins and port register skew at FF (54.6 ps, 2 registers), both from one clock net, 39 router violations and 8 LVS shorts at the partitions' edges, and the IR drop (a `tool:` row, below).
+The design is **not signed off**. RTL freeze is declared at the RTL of commit ac8d381 (unchanged since). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10; run again with sign-off version 1.6d, build/signoff/fbc_dec). The top is routed to GDS and through its ECO round (runs top-14 to top-16): the repair and clock moves, a whole route of the repaired top, three fix stages whose touched nets alone are routed, threshold swaps that change no wire, and a clock stage that splits the write-back encoder's long clock net. The last whole sign-off with the deck gives `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v): 23 checks pass, among them the deck (368 windows), equivalence, the RTL match, structure, crossings, constraints, power, the gate simulation, the bench, coverage and mutants, and every failing check is on the pending list. Run top-16's layout, published as 7_eco, was judged only by the checks that its stages touch (`--only`, no verdict, build/signoff/tapir_fbc_t16): hold and the clocks check (port register skew, clock slew) now pass at every corner in both modes, and slew is over on 2 pins instead of 20. Open, each with its figure in signoff/pending: setup −4.3 ps at SS on one clock gate enable behind an input budget, slew on 2 data pins, the routing and LVS shorts at the partitions' edges (31 router violations and 7 LVS shorts in run top-16), and the IR drop (a `tool:` row, below).
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Partition cells | about 24,000 | 30,645 synthesized, 32,960 routed | signoff size; run dec-7 |
 | `HDR_SLOTS` | even, 6 to 16, nearest 24,000 cells | 6 | run dec-1 |
 | Partition utilization | 52% | 52.1% placed, 55.2% routed | runs dec-2, dec-7, `check_targets` |
-| SLVT share | at most 35% | 7.0% (partition, routed), 5.4% (top, routed: 2,843 of 52,386 cells) | runs dec-7, top-15 (`scripts/vt/run` on `7_eco.odb`) |
+| SLVT share | at most 35% | 7.0% (partition, routed), 5.4% (top, routed: 2,862 of 52,735 cells) | runs dec-7, top-16 (`scripts/vt/run` on `7_eco.odb`) |
 | Partition placed setup WNS at SS | within 47 ps of met | −13.1 ps | run dec-2 |
 | Top placed setup WNS at SS | within 47 ps of met | −3.18 ps after the flow's repair (−5.09 ps in run top-8) | runs top-9 and top-10 (the same placement) |
 | Partition routed setup, SS | 0 ps | +13.56 ps after the second ECO round (−27.35 ps before the first) | sign-off, run dec-10 (build/signoff/fbc_dec) |
@@ -34,16 +34,18 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Partition data slew | 320 ps | 0 pins over, worst 317.3 ps at SS (22 pins, worst 601.5 ps, after the first ECO round) | sign-off, runs dec-8 and dec-10 |
 | Top setup and hold after the clock tree | 0 ps | −1.5 ps and +5.0 ps in the stage's own repair (placement estimates; the miss is `axi_wready` into the W slice's clock gate, which sits early because its branch is deep), 4,235 hold buffers; run top-11, with the clock gates moved after the tree: −10.4 ps, 5,127 | run top-12 (build/flow) |
 | Top global route | no overflow | 248 overflows, 26 of them in the centre channel (947 in run top-11); 1,052,906 um of wire (1,102,882): M7 over the partitions at its real capacity (`grt_layers.tcl`); the same tree without that gave 851 overflows (build/v12g) | run top-12 |
-| Top detailed route | clean | after the ECO round: 39 violations after sixteen rounds of the second fix stage's route, all at the partitions' east and west edges but net8368's two, 5.1 um inside `u_dec0`; sign-off's check, with the stage's V6 blockage taken out, reads 25 markers and 7 traced shorts; run top-14: 46 (13 of them V6 vias left on the blockage); run top-12 before the round: 36 (run top-11: 1,191); 991,565 um of wire | run top-15 (build/flow) |
-| Top routed setup and hold | 0 ps | after the ECO round's second fix stage and threshold swaps: setup −3.9 ps at SS (1 endpoint, `axi_wready` into the W slice's clock gate enable), met at TT and FF; hold met at SS and TT, −11.0 ps at FF in func (2 endpoints) and −15.8 ps in shift (3), all at `u_arbiter.u_ar_slice.out_valid`; removal and output setup and hold met. Run top-14: setup −19.3 ps, hold −4.2 ps at TT and −21.2 ps at FF | sign-off, run top-15 (build/signoff/tapir_fbc_t15final) |
-| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | after the ECO round: 20 pins over at every corner (worst 432.0 ps at SS, 473.1 ps at FF), 18 of them the leaf inputs on the write-back encoder's 204 um clock net (run top-14: 26 at SS, worst 452.4 ps; run top-12: 246, worst 668.4 ps); port register skew met at SS and TT, 54.6 ps at FF on 2 registers of that net's leaves (run top-14: 62.7 ps at SS, 6 registers); clock slew met (run top-14: 97.0 ps at TT on 2 pins) | sign-off, run top-15 |
-| Top LVS, equivalence, RTL match | clean | 8 shorts, none between supplies, from the router's last violations at the partitions' edges (run top-14: 8, run top-12: 13); equivalence and the RTL match pass | sign-off, run top-15 |
+| Top detailed route | clean | after the ECO round: 31 violations after sixteen rounds of the third fix stage's route (run top-16, 993,687 um of wire; the clock stage's route before it left 24), and sign-off's check reads 18 markers and 7 traced shorts (`--only`); run top-15: 39 violations after the second fix stage's route, all at the partitions' east and west edges but net8368's two, 5.1 um inside `u_dec0`; sign-off's check, with the stage's V6 blockage taken out, reads 25 markers and 7 traced shorts; run top-14: 46 (13 of them V6 vias left on the blockage); run top-12 before the round: 36 (run top-11: 1,191) | runs top-16 and top-15 (build/flow) |
+| Top routed setup and hold | 0 ps | after the ECO round's clock stage and third fix stage (run top-16, sign-off's slack check alone, build/signoff/tapir_fbc_t16): setup −4.3 ps at SS on the same enable path, met at TT and FF; hold met at every corner in both modes. Run top-15, after the second fix stage and threshold swaps: setup −3.9 ps at SS (1 endpoint, `axi_wready` into the W slice's clock gate enable), met at TT and FF; hold met at SS and TT, −11.0 ps at FF in func (2 endpoints) and −15.8 ps in shift (3), all at `u_arbiter.u_ar_slice.out_valid`; removal and output setup and hold met. Run top-14: setup −19.3 ps, hold −4.2 ps at TT and −21.2 ps at FF | sign-off, runs top-16 (`--only`) and top-15 (build/signoff/tapir_fbc_t15v) |
+| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | after the clock stage (run top-16, build/signoff/tapir_fbc_t16): 2 pins over at every corner, the D inputs of two request registers fed across `u_dec0` (387.5 ps at SS, 355.7 ps at FF); port register skew and clock slew met at every corner (the clocks check passes). Run top-15: 20 pins over at every corner (worst 432.0 ps at SS, 473.1 ps at FF), 18 of them the leaf inputs on the write-back encoder's 204 um clock net (run top-14: 26 at SS, worst 452.4 ps; run top-12: 246, worst 668.4 ps); port register skew met at SS and TT, 54.6 ps at FF on 2 registers of that net's leaves (run top-14: 62.7 ps at SS, 6 registers); clock slew met (run top-14: 97.0 ps at TT on 2 pins) | sign-off, run top-15 |
+| Top LVS, equivalence, RTL match | clean | 7 shorts, none between supplies, from the router's last violations at the partitions' edges (run top-16, `--only`; run top-15: 8, run top-12: 13); equivalence passes (runs top-16 and top-15), the RTL match passes (run top-15) | sign-off, runs top-16 and top-15 |
 | Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist | sign-off, run top-15 |
 | Top power, IR drop, DRC | 2.0%; clean | 242.5 mW at sign-off (run top-15, build/signoff/tapir_fbc_t15v; 242.0 mW in the IR stand-in's reading of its power files); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same with version 1.6d on runs top-11 to top-15); with the power spread over each partition's supply landings (`scripts/ir/spread`): VDD 1.30%, VSS 1.17% (build/ir_spread/t15final; run top-14 the same); the deck: passes on the 368 of 1,836 windows that it draws (run top-15, build/signoff/tapir_fbc_t15v; run top-14 the same) | sign-off, run top-15 |
-| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-15's netlist after the ECO round (build/scan/t15final) | `make scan-shift-*`, integration notes |
-| Flat timing across the hierarchy | 0 ps | after the ECO round, with the port budgets counted from the top's own registers as sign-off's top view counts them: func setup −25.3 ps (into `u_dec7`) and hold +16.5 ps at SS, setup +175.0 ps and hold −13.5 ps at FF (out of `u_dec1` into the arbiter, where sign-off through the partition's view reads no miss); shift hold +2.1 ps (SS) and −13.5 ps (FF); the worst hold ending inside a copy +8.9 ps. Run top-14: −57.2, −4.7, +135.9 and −37.8 ps (budgets then from every flat register) | `make flat-timing`, run top-15 with dec-10 (build/flat_t15v) |
+| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-16's netlist after the ECO round (build/scan/t16; run top-15's too) | `make scan-shift-*`, integration notes |
+| Flat timing across the hierarchy | 0 ps | after the ECO round, with the port budgets counted from the top's own registers as sign-off's top view counts them (run top-16): func setup −27.4 ps (into `u_dec7`) and hold +18.2 ps at SS, setup +164.0 ps and hold −8.4 ps at FF (out of `u_dec4`, where sign-off through the partition's view reads no miss); shift hold +2.1 ps (SS) and −8.4 ps (FF); the worst hold ending inside a copy +8.9 ps. Run top-15: −25.3, +16.5, +175.0 and −13.5 ps; run top-14: −57.2, −4.7, +135.9 and −37.8 ps (budgets then from every flat register) | `make flat-timing`, runs top-16 (build/flat_t16) and top-15 (build/flat_t15v) with dec-10 |
 
 ## Status
+
+Closed in run top-16: the write-back encoder's clock net and the hold misses. A clock stage splits that 204 um net at its 18 leaves, with a BUFx24 at their centroid and one BUFx4 in front of it, which keeps the slow corner's latency and takes the fast corner's 38 ps earlier (`eco_clock_split`, placement estimates), and is routed and extracted before the next repair; the leaves' slew misses and the fast corner's port register skew are gone, and a third fix stage on that extraction repairs hold at every corner in both modes (sign-off's slack check, `--only`). The input buffer of `axi_wready` moved to its port gained nothing: the wire moved to the buffer's other side (runs/tapir_fbc_16_clock_split.rst). Flat timing now counts the port budgets from the top's own registers, as sign-off does, and its input-port hold misses were that count's (FF hold −13.5 ps instead of −50.4 ps on run top-15). `make handoff` gathers revision A's hand-off: the top's own timing views (one corner a session) and LEF abstract, its pin list, the partition's views, netlists, extractions and the sign-off reports.
 
 Closed in run top-15: most of run top-14's last misses, by two more stages of the ECO round. A second fix stage gives the register on a 136 um repeater net a clock buffer of its own (clock slew at TT now passes), puts delay buffers on eleven early port registers (port register skew now passes at SS and TT), and repairs with 10 ps of margin; a swap stage then moves 39 cells of the worst setup paths to SLVT, which moves no cell and changes no wire. At sign-off, setup went from −19.3 ps (6 endpoints) to −3.9 ps (1 endpoint), hold at TT is met, and hold at FF went from −21.2 ps (15 endpoints) to −11.0 ps (2), all remaining hold misses at `u_arbiter.u_ar_slice.out_valid`, whose new clock buffer made its capture later. Found: 18 of the 20 slew misses and both late port registers at FF hang on one clock net, `clknet_2_3_1_clk_core_regs` (204 um, from the centre channel's junction to the write-back encoder's leaves), with whose delay the tree was balanced; moving its driver shifts the encoder's latency, so the fix, a repeater with one delay buffer that `make tapir_fbc-clock-repeater-trial` measures, needs a clock stage routed before the next repair. The scan target check now leaves out the core reset pipeline's 14 stages as the specification does, and the routed top passes it. runs/tapir_fbc_15_fix2.rst has the figures.
 
@@ -65,7 +67,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: the last misses after the ECO round (setup −3.9 ps at SS on one clock gate enable behind an input port budget; hold −11.0 ps in func and −15.8 ps in shift at FF at `u_arbiter.u_ar_slice.out_valid`; slew on 20 pins and port register skew at FF, 54.6 ps on 2 registers, from the write-back encoder's long clock net, whose repeater needs a clock stage of its own); a clean route of the top (39 router violations and 8 LVS shorts at the partitions' edges, where nets on M7 just inside an edge drop to M6 onto the partition's obstruction and pins; `make tapir_fbc-edge-trial` routes with M7 and V6 closed inside the edges from the global route on: its global route ran, 258 overflows against 248, its detailed route has not); the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, reads no miss into the copies and flat timing reads −25.3 ps into `u_dec7`, and hold at FF on paths out of a copy, −13.5 ps in flat timing and met through the view; `make signoff` end to end from a clean checkout: a fresh clone rebuilds the partition to its views and the top to its global route the same as runs dec-10 and top-12 (runs/clean_checkout_01.rst), the top's route, ECO round and the sign-off from it have not run; revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
+Open: the last misses after the ECO round (run top-16: setup −4.3 ps at SS on `axi_wready` into the W slice's clock gate enable, whose logic sits 44 um from the gate and 105 um from the port; slew on 2 request register inputs fed across `u_dec0`); a whole sign-off run of run top-16's layout; a clean route of the top (31 router violations and 7 LVS shorts in run top-16, at the partitions' edges, where nets on M7 just inside an edge drop to M6 onto the partition's obstruction and pins; `make tapir_fbc-edge-trial` routes with M7 and V6 closed inside the edges from the global route on: its global route ran, 258 overflows against 248, its detailed route has not); the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, reads no miss into the copies and flat timing reads −27.4 ps into `u_dec7`, and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view; `make signoff` end to end from a clean checkout: a fresh clone rebuilds the partition to its views and the top to its global route the same as runs dec-10 and top-12 (runs/clean_checkout_01.rst), the top's route, ECO round and the sign-off from it have not run; revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
 
 ## Layout of the repository
 
@@ -86,7 +88,7 @@ Open: the last misses after the ECO round (setup −3.9 ps at SS on one clock ga
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 
-Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its checks cannot serve this design: at the top, its `ir` check draws each hardened partition's whole power from the top's grid at the partition's centre, so the drop it reports (3.07% VDD in run top-10) is that of one node, which no partition draws from. That row of signoff/pending stays open with a reason that starts with `tool:`, and `scripts/ir/spread` stands in for it: it solves each supply net in OpenROAD with the top's cells at their sign-off power and each partition's power spread over the top's M6-M7 landings on its supply straps, and holds the worst drop to the top's 2.0% share (`make signoff` runs it as `ir-spread`; `make check-spread-bad` puts each partition's power at one landing and must fail). Sign-off version 1.6d gives the same figures on runs top-11 (build/signoff/ir_retry_t11), top-12, top-14 (build/signoff/tapir_fbc_t14) and top-15 (build/signoff/tapir_fbc_t15final).
+Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its checks cannot serve this design: at the top, its `ir` check draws each hardened partition's whole power from the top's grid at the partition's centre, so the drop it reports (3.07% VDD in run top-10) is that of one node, which no partition draws from. That row of signoff/pending stays open with a reason that starts with `tool:`, and `scripts/ir/spread` stands in for it: it solves each supply net in OpenROAD with the top's cells at their sign-off power and each partition's power spread over the top's M6-M7 landings on its supply straps, and holds the worst drop to the top's 2.0% share (`make signoff` runs it as `ir-spread`; `make check-spread-bad` puts each partition's power at one landing and must fail). Sign-off version 1.6d gives the same figures on runs top-11 (build/signoff/ir_retry_t11), top-12, top-14 (build/signoff/tapir_fbc_t14) and top-15 (build/signoff/tapir_fbc_t15final, and again to its end in build/signoff/tapir_fbc_t15v).
 
 ## Use
 
