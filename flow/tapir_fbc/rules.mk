@@ -63,10 +63,10 @@ tapir_fbc-place: tapir_fbc-place-stage
 
 tapir_fbc-place-stage: tapir_fbc-floorplan
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.place $(call results,tapir_fbc)/3_place.odb \
-	  -- $(STAMPS)/tapir_fbc.floorplan $(LIB_TCL) flow/tapir_fbc/scan_stitch.tcl \
-	     flow/tapir_fbc/place_repair.tcl flow/tapir_fbc/strips_release.tcl \
+	  -- $(STAMPS)/tapir_fbc.floorplan $(LIB_TCL) flow/tapir_fbc/run_place.tcl flow/tapir_fbc/port_groups.tcl \
+	     flow/tapir_fbc/scan_stitch.tcl flow/tapir_fbc/place_repair.tcl flow/tapir_fbc/strips_release.tcl \
 	     flow/tapir_fbc/trunks.tcl flow/tapir_fbc/plan.tcl \
-	  -- $(call orfs_run,tapir_fbc,flow/lib/run_place.tcl,3_place) NUM_CORES=$(TOP_THREADS)
+	  -- $(call orfs_run,tapir_fbc,flow/tapir_fbc/run_place.tcl,3_place) NUM_CORES=$(TOP_THREADS)
 	@$(call publish,tapir_fbc,3_place.odb,3_place.odb)
 
 tapir_fbc-place-timing:
