@@ -38,7 +38,7 @@ Chains            Clock         Flip-flops  Output
 35                ``clk_reg``   82          As shifted in
 ================  ============  ==========  ==============
 
-The figures come from ``make scan-shift-fbc_dec`` on the routed partition and ``make scan-shift-tapir_fbc`` on the top's database after its clock tree (``4_cts.odb`` of run top-17, on the RTL of commit 5da1df6, with the partition's netlist after its second ECO round). No chain has an inverter between its flip-flops.
+The figures come from ``make scan-shift-fbc_dec`` on the routed partition and ``make scan-shift-tapir_fbc`` on the top's database after its clock tree (``4_cts.odb`` of run top-18, on the RTL of commit 5da1df6, with the partition's netlist after its second ECO round). No chain has an inverter between its flip-flops.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -296,3 +296,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - not routed (top)
      - 44,428 cells, 72% utilization
      - tapir_fbc_17_reset_stages.rst
+   * - top-18
+     - tapir_fbc
+     - the port buffers held in their ports' strips in global placement (commit 3138abf), on the RTL of commit 5da1df6: routed to GDS, 38 router violations at the partitions' edges; sign-off's checks on the route before the ECO round (``--only``, build/signoff/t18_route): setup and hold below, slew on 349 pins, port register skew 128.1 ps, 241.5 mW; the IR stand-in with the top's sign-off power: VDD 1.37%, VSS 1.87%
+     - −101.4 (sign-off, routed, before the ECO round)
+     - −2,195 (74 endpoints)
+     - −63.0 (FF, 1,046 endpoints)
+     - 273
+     - 38 router violations
+     - 43,697 cells at the clock tree, 72% utilization
+     - tapir_fbc_18_port_groups.rst

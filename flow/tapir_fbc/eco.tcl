@@ -6,23 +6,30 @@
 # session of its own. The result is written as the fill stage of the flow
 # variant, whose final report and GDS the flow then makes as usual.
 #
-# rules.mk runs it five times:
+# rules.mk runs it once in the ECO round (flow variant round), on the main
+# route, with every step below but the clock split: the clock moves of
+# port_clock.tcl, the clock fixes of clock_fix.tcl (ECO_CLOCK_LOCAL,
+# ECO_PORT_DELAY), input buffers moved to their ports (ECO_INPUT_BUFFERS),
+# the repair with the resets' release timed too (ECO_EXTRA_SDC) and wider
+# margins, and threshold swaps after it (ECO_VT_SWAP); eco_route.tcl then
+# routes only the touched nets.
+#
+# The round of runs top-14 to top-16 (commit 8942b51, rules.mk) ran it five
+# times:
 # - the round's repair, on the first route (flow variant eco), with the
-#   clock moves of port_clock.tcl; eco_route.tcl then routes the whole top
-#   again;
+#   clock moves; eco_route.tcl then routed the whole top again;
 # - the last fixes, on that route (flow variant fix), without clock moves
-#   (ECO_CLOCK_MOVES=0) and with the resets' release timed as well
-#   (ECO_EXTRA_SDC); eco_route.tcl then routes only the touched nets;
+#   (ECO_CLOCK_MOVES=0) and with the resets' release timed as well;
+#   eco_route.tcl then routed only the touched nets;
 # - a second round of last fixes on that route (flow variant fix2), with
-#   the clock fixes of clock_fix.tcl (ECO_CLOCK_LOCAL, ECO_PORT_DELAY) and
-#   wider margins; again only the touched nets are routed;
+#   the clock fixes and wider margins; again only the touched nets;
 # - a clock stage on the threshold swaps' route (flow variant clk3), which
-#   splits the write-back encoder's long clock net (ECO_CLOCK_SPLIT) and
-#   repairs nothing (ECO_REPAIR=0); only its nets are routed, and the route
-#   is extracted;
+#   split the write-back encoder's long clock net (ECO_CLOCK_SPLIT) and
+#   repaired nothing (ECO_REPAIR=0); only its nets were routed, and the
+#   route was extracted;
 # - a third round of last fixes on that extraction (flow variant fix3),
 #   with the settings of the second, input buffers moved to their ports
-#   (ECO_INPUT_BUFFERS) and threshold swaps after the repair (ECO_VT_SWAP).
+#   and threshold swaps after the repair.
 # The routed top with its extraction and constraints (eco_load.tcl)
 source flow/tapir_fbc/eco_load.tcl
 eco_load $::env(ECO_SOURCE)

@@ -139,38 +139,35 @@ tapir_fbc-final: tapir_fbc-route
 	done
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final
 
-# ECO round on the routed top, in two parts (eco.tcl, then eco_route.tcl):
-# - the round's repair, with the clock moves, as the flow variant eco; the
-#   whole top is routed again from the repaired database's guides, for as
-#   many rounds as the first pass;
-# - the last fixes on that route's extracted parasitics, with the resets'
-#   release timed too (constraints/tapir_fbc.release.sdc), as the flow
-#   variant fix; only the touched nets are routed, and the nets with a V6
-#   via just inside a partition's edge, under a V6 blockage there
-#   (edge_cut.tcl).
-# - a second fix stage on that route's extraction, as the flow variant
-#   fix2 (clock_fix.tcl): a clock buffer of its own for each register
-#   whose clock edge is slow, and delay buffers on the clock pins of the
-#   port registers that are more than 38.9 ps early (the limit is 46.9 ps);
-#   then the repair with 10 ps of setup margin and 10 ps of hold margin;
-#   only the touched nets are routed, as in the first.
-# - threshold swaps on the worst setup paths of that stage's route, which
-#   move no cell and change no wire, as the flow variant swap
-#   (eco_swap.tcl, vt_swap.tcl);
-# - a clock stage on that (flow variant clk3), which splits the write-back
-#   encoder's long clock net and repairs nothing; its nets are routed and
-#   extracted;
-# - a third fix stage on that extraction (fix3) with the second's settings,
-#   input buffers moved to their ports and threshold swaps in the same
-#   session.
-# The third fix stage's results are published as 7_eco.*, and sign-off
-# reads them.
+# ECO round on the routed top, as one stage on the main route's extraction
+# (flow variant round, tapir_fbc-eco-round): eco.tcl with
+# - the clock moves of port_clock.tcl (clock gates, then port registers'
+#   leaves, to tree nets of the right arrival);
+# - a clock buffer of its own for each register whose clock edge is slow,
+#   and delay buffers on the clock pins of the port registers that are
+#   more than 38.9 ps early (clock_fix.tcl; the limit is 46.9 ps);
+# - input buffers more than 20 um from their ports moved to them where a
+#   setup path from the port has less than 10 ps (port_buffers.tcl);
+# - the repair with 10 ps of setup and 10 ps of hold margin, with the
+#   resets' release timed too (constraints/tapir_fbc.release.sdc);
+# - threshold swaps on the worst setup paths after the repair;
+# then eco_route.tcl routes only the touched nets, and the nets with a V6
+# via just inside a partition's edge under a V6 blockage there
+# (edge_cut.tcl). Its results are published as 7_eco.*, and sign-off reads
+# them.
+#
+# The longer round of runs top-14 to top-16, on the RTL before the register
+# reset mend, ran at commit 8942b51 (tapir_fbc-eco-stage and the targets
+# after it): the round's repair with a whole route, then three fix stages,
+# threshold swaps and a clock stage that names a clock net of that tree.
+# It stays below and is no longer part of the flow.
 TOP_ECO_RESULTS = $(BUILD)/results/asap7/tapir_fbc/eco
 TOP_FIX_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix
 TOP_FIX2_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix2
 TOP_SWAP_RESULTS = $(BUILD)/results/asap7/tapir_fbc/swap
 TOP_CLK3_RESULTS = $(BUILD)/results/asap7/tapir_fbc/clk3
 TOP_FIX3_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix3
+TOP_ROUND_RESULTS = $(BUILD)/results/asap7/tapir_fbc/round
 ECO_ROUTE_END_ITERATION ?= $(TOP_ROUTE_END_ITERATION)
 
 # A route of the ECO round (eco_route.tcl) and the flow's final report and
@@ -190,20 +187,20 @@ endef
 # The routed top that the round starts from
 ECO_SOURCE ?= $(call results,tapir_fbc)
 
-.PHONY: tapir_fbc-eco tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route tapir_fbc-eco-fix \
+.PHONY: tapir_fbc-eco tapir_fbc-eco-round tapir_fbc-eco-round-repair tapir_fbc-eco-round-route tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route tapir_fbc-eco-fix \
   tapir_fbc-eco-fix-repair tapir_fbc-eco-fix-route tapir_fbc-eco-fix2-repair tapir_fbc-eco-fix2-route \
   tapir_fbc-eco-swap tapir_fbc-eco-clk3-repair tapir_fbc-eco-clk3-route tapir_fbc-eco-fix3-repair \
   tapir_fbc-eco-fix3-route
 tapir_fbc-eco: tapir_fbc-final
-	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_FIX3_RESULTS)/6_final.gds \
+	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_ROUND_RESULTS)/6_final.gds \
 	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_load.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/clock_fix.tcl flow/tapir_fbc/port_buffers.tcl flow/tapir_fbc/eco_swap.tcl flow/tapir_fbc/vt_swap.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
 	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
 	     constraints/tapir_fbc.release.sdc \
-	  -- $(MAKE) --no-print-directory tapir_fbc-eco-stage
+	  -- $(MAKE) --no-print-directory tapir_fbc-eco-round
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
-	  cp -p $(TOP_FIX3_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
+	  cp -p $(TOP_ROUND_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
 	done
-	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=fix3 REPORT_STEM=7_eco
+	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=round REPORT_STEM=7_eco
 
 # A repair part of the ECO round (eco.tcl): flow variant, source results,
 # log stem, eco.tcl's settings. Its result is the repaired database that
@@ -217,7 +214,24 @@ define eco_repair_stage
 	@grep -h "FLW-09[2-7]" $(BUILD)/tapir_fbc/$(3).log || true
 endef
 
-# The parts can be run apart, each from the last one's database
+tapir_fbc-eco-round:
+	@$(MAKE) --no-print-directory tapir_fbc-eco-round-repair
+	@$(MAKE) --no-print-directory tapir_fbc-eco-round-route
+
+tapir_fbc-eco-round-repair:
+	$(call eco_repair_stage,round,$(ECO_SOURCE),7_round,ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
+	  ECO_CLOCK_LOCAL="60 BUFx4_ASAP7_75t_L" ECO_PORT_DELAY="46.9 8 BUFx2_ASAP7_75t_R" ECO_INPUT_BUFFERS="10 20" \
+	  ECO_VT_SWAP="15 100" ECO_SETUP_MARGIN=10 HOLD_SLACK_MARGIN=10)
+
+# The round's route stops after its eighth round (iterations 0 to 7): in
+# run top-16's last fix stage the rounds after the sixth took 36 violations
+# to 31, and in run top-18's main route the fifth and sixth both left 56.
+tapir_fbc-eco-round-route: ECO_ROUTE_END_ITERATION = 7
+tapir_fbc-eco-round-route:
+	$(call eco_route_and_finish,round,7_round_route,7_round_final,$(TOP_ROUND_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
+
+# The round of runs top-14 to top-16 (commit 8942b51). The parts can be run
+# apart, each from the last one's database.
 tapir_fbc-eco-stage:
 	@$(MAKE) --no-print-directory tapir_fbc-eco-repair
 	@$(MAKE) --no-print-directory tapir_fbc-eco-route

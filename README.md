@@ -2,15 +2,15 @@
 
 Tapir-FBC is the lossless framebuffer compression codec of a mobile application processor's display path, in ASAP7 at 1066.7 MHz. It decodes eight compressed display layers for the compositor and encodes one writeback surface, through one 256-bit AXI4 master. It is built as eight copies of one hardened layer decoder partition (`fbc_dec`) and a top level (`tapir_fbc`) with the AXI master, the read arbiter and return distribution, the writeback encoder, the link slices and a register port.
 
-![The routed top level after its ECO round: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the global route's over-capacity gcells marked on the rows' north edges](runs/img/tapir_fbc_16_clock_split.png)
+![The routed top level before its ECO round: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the global route's over-capacity gcells marked on the rows' north edges](runs/img/tapir_fbc_18_route.png)
 
-The routed top level after its ECO round (run top-16, build/flow, `7_eco.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 31 violations are too small to show; they lie at the partitions' east and west edges. The top's clock nets are routed at the default width and spacing, without the clock tree's double-spacing rule, in the main route and in every ECO route (`grt_layers.tcl`). With overflow left, the global router drops the rule from one congested clock net at a time and starts its rounds again, and with 191 nets carrying it, build/t6 had run four sets of ten rounds after an hour. No check computes crosstalk on these nets.
+The routed top level on the RTL of commit 5da1df6, before its ECO round (run top-18, build/flow, `6_final.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 38 violations are too small to show; they lie at the partitions' east and west edges. The top's clock nets are routed at the default width and spacing, without the clock tree's double-spacing rule, in the main route and in every ECO route (`grt_layers.tcl`). With overflow left, the global router drops the rule from one congested clock net at a time and starts its rounds again, and with 191 nets carrying it, build/t6 had run four sets of ten rounds after an hour. No check computes crosstalk on these nets.
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit 5da1df6, where the register port, the register block and the `cfg_` chain's stages take their resets through a flop of their own clock, so that an asynchronously asserted reset never reaches a crossing between edges (Tapir-FBC specification, Resets; `scripts/resets/run`). The partition's RTL is unchanged by it. The top's layouts below, runs top-9 to top-16, are of the RTL before it (commit ac8d381), and the top is being laid out again on the new RTL as run top-17 (runs/tapir_fbc_17_reset_stages.rst), which has reached its global route, with 1,270 overflows against run top-12's 248 on the old RTL: its global placement's routability loop stopped after four rounds and kept the placement without inflation, where the old RTL's kept +8.48% after nine (legalized HPWL 1,125,565 against 893,502 um). The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10, and again with sign-off version 1.6d on the partition rebuilt from an empty build folder for run top-17, with the same figures, build/signoff/fbc_dec), an estimate, since the SRAMs in it have a typical-only view. On the old RTL the top was routed to GDS and through its ECO round (runs top-14 to top-16): the repair and clock moves, a whole route of the repaired top, three fix stages whose touched nets alone are routed, threshold swaps that change no wire, and a clock stage that splits the write-back encoder's long clock net. The last whole sign-off with the deck gives `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v): 23 checks pass, among them the deck (368 windows), equivalence, the RTL match, structure, crossings, constraints, power, the gate simulation, the bench, coverage and mutants, and every failing check is on the pending list. Run top-16's layout, published as 7_eco, was judged only by the checks that its stages touch (`--only`, no verdict, build/signoff/tapir_fbc_t16): hold and the clocks check (port register skew, clock slew) now pass at every corner in both modes, and slew is over on 2 pins instead of 20. Open, each with its figure in signoff/pending: setup −4.3 ps at SS on one clock gate enable behind an input budget, slew on 2 data pins, the routing and LVS shorts at the partitions' edges (31 router violations and 7 LVS shorts in run top-16), and the IR drop (a `tool:` row, below).
+The design is **not signed off**. RTL freeze is declared at the RTL of commit 5da1df6, where the register port, the register block and the `cfg_` chain's stages take their resets through a flop of their own clock, so that an asynchronously asserted reset never reaches a crossing between edges (Tapir-FBC specification, Resets; `scripts/resets/run`). The partition's RTL is unchanged by it. The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10, and again with sign-off version 1.6d on the partition rebuilt from an empty build folder, with the same figures, build/signoff/fbc_dec), an estimate, since the SRAMs in it have a typical-only view. The top is laid out on the new RTL as run top-18 (runs/tapir_fbc_18_port_groups.rst): its port buffers are now inserted ahead of global placement and held in their ports' strips (`port_groups.tcl`), which took run top-17's 1,270 global-route overflows to 273, and it is routed to GDS with 38 router violations at the partitions' edges. Sign-off's checks on that route before its ECO round (`--only`, no verdict, build/signoff/t18_route): structure, equivalence, parasitics, corners and power (241.5 mW) pass; setup misses by 101.4 ps at SS on the return trunks into the south partitions, hold by 63.0 ps at FF, slew on 349 pins at SS, and port register skew by 81 ps (the clocks check fails); the IR stand-in gives VDD 1.37% and VSS 1.87%, within the top's 2.0%, where sign-off's own ir check stays a `tool:` row. The ECO round on it, one stage with the clock moves, clock fixes, repair and threshold swaps and a route of the touched nets (`make tapir_fbc-eco`), has not ended; every check above is open on the pending list. On the old RTL (commit ac8d381) the top was routed to GDS and through a longer ECO round (runs top-14 to top-16), and its last whole sign-off with the deck gave `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v): 23 checks passed, among them the deck (368 windows), equivalence, the RTL match, structure, crossings, constraints, power, the gate simulation, the bench, coverage and mutants, and every failing check was on the pending list; run top-16 closed hold and the clocks check there and left setup −4.3 ps at SS, slew on 2 pins and 31 router violations.
 
 ## Targets and results
 
-The figures come from the runs named in the last column (records in runs/). Runs top-9 to top-16 are built on the RTL of commit ac8d381, before the register reset mend, earlier top runs on older RTL, and the partition's RTL has not changed since a3c4ea3. Routed figures are extracted, at the slow corner for setup and the fast corner for hold, with 5% derates and the specification's uncertainty. Figures marked (estimate) rest on the typical-only view of the SRAM model `fakeram7_64x256` or, at the top, on the partition's Liberty abstract.
+The figures come from the runs named in the last column (records in runs/). Runs top-17 and top-18 are built on the RTL of commit 5da1df6, runs top-9 to top-16 on the RTL of commit ac8d381, before the register reset mend (the old RTL below), earlier top runs on older RTL, and the partition's RTL has not changed since a3c4ea3. Routed figures are extracted, at the slow corner for setup and the fast corner for hold, with 5% derates and the specification's uncertainty. Figures marked (estimate) rest on the typical-only view of the SRAM model `fakeram7_64x256` or, at the top, on the partition's Liberty abstract.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,18 +33,20 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Partition static IR drop | 1.0% | (estimate) 0.30% VDD, 0.47% VSS (1.12% VDD before the first ECO round) | sign-off, run dec-10 |
 | Partition DRC, LVS, equivalence | clean | (estimate for DRC) pass (the deck on 36 of 161 windows, sign-off's sampling) | sign-off, run dec-10 |
 | Partition data slew | 320 ps | (estimate) 0 pins over, worst 317.3 ps at SS (22 pins, worst 601.5 ps, after the first ECO round) | sign-off, runs dec-8 and dec-10 |
-| Top setup and hold after the clock tree | 0 ps | run top-17, on the RTL of commit 5da1df6: setup −124.3 ps on one endpoint, `scan_out[0]` in func mode, whose port buffer global placement put in the centre channel, about 390 um of wire (402.7 ps) from its port on the west edge, and hold +5.0 ps with 3,815 hold buffers, in the stage's own repair on placement estimates (build/flow). On the old RTL, −1.5 ps and +5.0 ps in the stage's own repair (placement estimates; the miss is `axi_wready` into the W slice's clock gate, which sits early because its branch is deep), 4,235 hold buffers; run top-11, with the clock gates moved after the tree: −10.4 ps, 5,127 | runs top-17 and top-12 (build/flow) |
-| Top global route | no overflow | run top-17, on the RTL of commit 5da1df6: 1,270 overflows (M6 785), most of them in a cluster down `u_dec0`'s east edge, and 1,335,955 um of wire, from a placement that global placement's routability loop left without inflation (runs/tapir_fbc_17_reset_stages.rst). On the old RTL, run top-12: 248 overflows, 26 of them in the centre channel (947 in run top-11); 1,052,906 um of wire (1,102,882): M7 over the partitions at its real capacity (`grt_layers.tcl`); the same tree without that gave 851 overflows (build/v12g) | runs top-17 and top-12 |
-| Top detailed route | clean | after the ECO round: 31 violations after sixteen rounds of the third fix stage's route (run top-16, 993,687 um of wire; the clock stage's route before it left 24), and sign-off's check reads 18 markers and 7 traced shorts (`--only`); run top-15: 39 violations after the second fix stage's route, all at the partitions' east and west edges but net8368's two, 5.1 um inside `u_dec0`; sign-off's check, with the stage's V6 blockage taken out, reads 25 markers and 7 traced shorts; run top-14: 46 (13 of them V6 vias left on the blockage); run top-12 before the round: 36 (run top-11: 1,191) | runs top-16 and top-15 (build/flow) |
-| Top routed setup and hold | 0 ps | (estimate) after the ECO round's clock stage and third fix stage (run top-16, sign-off's slack check alone, build/signoff/tapir_fbc_t16): setup −4.3 ps at SS on the same enable path, met at TT and FF; hold met at every corner in both modes. Run top-15, after the second fix stage and threshold swaps: setup −3.9 ps at SS (1 endpoint, `axi_wready` into the W slice's clock gate enable), met at TT and FF; hold met at SS and TT, −11.0 ps at FF in func (2 endpoints) and −15.8 ps in shift (3), all at `u_arbiter.u_ar_slice.out_valid`; removal and output setup and hold met. Run top-14: setup −19.3 ps, hold −4.2 ps at TT and −21.2 ps at FF | sign-off, runs top-16 (`--only`) and top-15 (build/signoff/tapir_fbc_t15v) |
-| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | (estimate) after the clock stage (run top-16, build/signoff/tapir_fbc_t16): 2 pins over at every corner, the D inputs of two request registers fed across `u_dec0` (387.5 ps at SS, 355.7 ps at FF); port register skew and clock slew met at every corner (the clocks check passes). Run top-15: 20 pins over at every corner (worst 432.0 ps at SS, 473.1 ps at FF), 18 of them the leaf inputs on the write-back encoder's 204 um clock net (run top-14: 26 at SS, worst 452.4 ps; run top-12: 246, worst 668.4 ps); port register skew met at SS and TT, 54.6 ps at FF on 2 registers of that net's leaves (run top-14: 62.7 ps at SS, 6 registers); clock slew met (run top-14: 97.0 ps at TT on 2 pins) | sign-off, run top-15 |
-| Top LVS, equivalence, RTL match | clean | 7 shorts, none between supplies, from the router's last violations at the partitions' edges (run top-16, `--only`; run top-15: 8, run top-12: 13); equivalence passes (runs top-16 and top-15), the RTL match passes (run top-15) | sign-off, runs top-16 and top-15 |
-| Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist | sign-off, run top-15 |
-| Top power, IR drop, DRC | 2.0%; clean | 242.5 mW at sign-off (run top-15, build/signoff/tapir_fbc_t15v; 242.0 mW in the IR stand-in's reading of its power files); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same with version 1.6d on runs top-11 to top-15); with each partition's power drawn through the top's landings as its own sign-off's solution draws it (`scripts/ir/spread`), not yet run on a routed top: on run top-17's placement with the partitions alone, the top's own cells without power since their sign-off power needs the routed top, VDD 1.36% and VSS 1.86% (build/ir_test/place; VSS at a landing over the west column's SRAMs), so the top's cells (about 16 mW in run top-15) leave VSS little of the 2.0% share (the even spread of earlier versions gave VDD 1.30%, VSS 1.17% on run top-15); the deck: passes on the 368 of 1,836 windows that it draws (run top-15, build/signoff/tapir_fbc_t15v; run top-14 the same) | sign-off, run top-15 |
-| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed), top 36 of 36 on run top-17's clock-tree netlist, on the RTL of commit 5da1df6 (build/scan/t17), and on run top-16's netlist after the ECO round, on the old RTL (build/scan/t16) | `make scan-shift-*`, integration notes |
-| Flat timing across the hierarchy | 0 ps | after the ECO round, with the port budgets counted from the top's own registers as sign-off's top view counts them (run top-16): func setup −27.4 ps (into `u_dec7`) and hold +18.2 ps at SS, setup +164.0 ps and hold −8.4 ps at FF (out of `u_dec4`, where sign-off through the partition's view reads no miss); shift hold +2.1 ps (SS) and −8.4 ps (FF); the worst hold ending inside a copy +8.9 ps. Run top-15: −25.3, +16.5, +175.0 and −13.5 ps; run top-14: −57.2, −4.7, +135.9 and −37.8 ps (budgets then from every flat register) | `make flat-timing`, runs top-16 (build/flat_t16) and top-15 (build/flat_t15v) with dec-10 |
+| Top setup and hold after the clock tree | 0 ps | run top-18, on the RTL of commit 5da1df6: setup −82.3 ps (12 endpoints, the worst `u_wb_encoder.u_writer.lead[3]`) and hold −0.6 ps with 3,941 hold buffers, in the stage's own repair on placement estimates (build/flow); run top-17, before the port buffers were held in their strips: −124.3 ps on `scan_out[0]`, whose port buffer lay in the centre channel, and +5.0 ps with 3,815. On the old RTL (run top-12): −1.5 ps and +5.0 ps, 4,235 hold buffers | runs top-18, top-17 and top-12 (build/flow) |
+| Top global route | no overflow | run top-18, on the RTL of commit 5da1df6, with the port buffers held in their ports' strips in global placement (`port_groups.tcl`): 273 overflows (M7 127, M4 105, M5 21, M6 16), all on the rows' north edges and in the centre channel, and 1,022,216 um of wire; run top-17 before that: 1,270 overflows (M6 785, a cluster down `u_dec0`'s east edge) and 1,335,955 um; on the old RTL, run top-12: 248 and 1,052,906 um. M7 over the partitions is given its real capacity (`grt_layers.tcl`); the same tree without that gave 851 overflows on the old RTL (build/v12g) | runs top-18, top-17 and top-12 |
+| Top detailed route | clean | run top-18, before its ECO round: 38 violations after sixteen rounds (37 shorts and one M6 spacing, all at the partitions' east and west edges, 20 of them on M6), 933,383 um of wire; sign-off's routing check has not run on it. On the old RTL, after the ECO round (run top-16): 31 violations, and sign-off's check read 18 markers and 7 traced shorts | runs top-18 (build/flow, `5_route_drc.rpt`) and top-16 |
+| Top routed setup and hold | 0 ps | (estimate) run top-18 before its ECO round (`6_final`, sign-off with `--only`, build/signoff/t18_route): setup −101.4 ps at SS (74 of 21,426 endpoints; the worst from the return head into `u_dec6/rt_data[55]`), met at TT (+37.3 ps) and FF (+99.3 ps); hold −59.8, −56.3 and −63.0 ps at SS, TT and FF (1,046 endpoints at FF), the same in shift; removal −13.8 ps in shift on the reset synchronizers. On the old RTL after its ECO round (run top-16): setup −4.3 ps at SS on one clock gate enable behind `axi_wready`, hold met at every corner | sign-off, runs top-18 (`--only`) and top-16 (`--only`) |
+| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | (estimate) run top-18 before its ECO round (build/signoff/t18_route): slew over on 349 pins at SS, 64 at TT and 54 at FF (worst `wire2360/A`, a return trunk repeater, 636.3 ps); port register skew 128.1 ps at SS, 110.7 ps at TT and 101.4 ps at FF (17 of 1,933 port registers, on the AR slice and the links), so the clocks check fails; clock slew met. On the old RTL after its ECO round (run top-16): 2 slew pins, and the clocks check passed | sign-off, runs top-18 and top-16 |
+| Top LVS, equivalence, RTL match | clean | run top-18 before its ECO round: equivalence passes (build/signoff/t18_route); LVS and the RTL match have not run on it. On the old RTL: 7 LVS shorts, none between supplies, at the partitions' edges (run top-16, `--only`), the RTL match passed (run top-15) | sign-off, runs top-18, top-16 and top-15 |
+| Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist of the old RTL; not run on run top-18 | sign-off, run top-15 |
+| Top power, IR drop, DRC | 2.0%; clean | 241.5 mW at sign-off (run top-18 before its ECO round, build/signoff/t18_route; 226.5 mW of it the eight partitions); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same on every layout since run top-11); the stand-in `scripts/ir/spread`, with each partition's power drawn through the top's landings as its own sign-off's solution draws it and the top's cells at their sign-off power (242.0 mW in all), on that route: VDD 1.37% (9.61 mV) and VSS 1.87% (13.10 mV, over `u_dec3`'s SRAMs at the west edge), both within the top's 2.0% (build/ir_spread/t18_route); the deck has not run on run top-18 (on the old RTL it passed on the 368 of 1,836 windows that it draws, run top-15) | sign-off and `scripts/ir/spread`, run top-18; the deck, run top-15 |
+| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed); top 36 of 36 on run top-18's clock-tree netlist, on the RTL of commit 5da1df6 (build/scan/t18; run top-17's gave the same, build/scan/t17), and on run top-16's netlist after the ECO round, on the old RTL (build/scan/t16) | `make scan-shift-*`, integration notes |
+| Flat timing across the hierarchy | 0 ps | not run on run top-18. On the old RTL after the ECO round, with the port budgets counted from the top's own registers as sign-off's top view counts them (run top-16): func setup −27.4 ps (into `u_dec7`) and hold +18.2 ps at SS, setup +164.0 ps and hold −8.4 ps at FF (out of `u_dec4`, where sign-off through the partition's view reads no miss); shift hold +2.1 ps (SS) and −8.4 ps (FF); the worst hold ending inside a copy +8.9 ps. Run top-15: −25.3, +16.5, +175.0 and −13.5 ps; run top-14: −57.2, −4.7, +135.9 and −37.8 ps (budgets then from every flat register) | `make flat-timing`, runs top-16 (build/flat_t16) and top-15 (build/flat_t15v) with dec-10 |
 
 ## Status
+
+Closed in run top-18: the top's layout on the mended RTL, through its route. Run top-17 had placed the port buffers, which the stock placement stage inserts after the floorplan has grouped the units' cells into the strips, as free cells, and 1,396 of its 2,015 ports ended more than 50 um from their nets' cells after global placement; the port nets then held most of the placement's extra wire (1,125,565 um of legalized HPWL against 893,502 on the old RTL) and the global route overflowed 1,270 times. The top's own place script now inserts the port buffers ahead of global placement and puts each into its port's strip (`port_groups.tcl`): 134 ports over 50 um, 852,523 um of HPWL, 273 overflows and 1,022,216 um of global route, and a detailed route of 38 violations. A trial with the routability loop off as well met setup better at the tree but was worse at global route: 312 overflows, and setup −68.0 and hold −111.1 ps on the global route's estimate against −22.5 and −54.4 ps. The IR stand-in on the routed top with the top's sign-off power gives VDD 1.37% and VSS 1.87%, within the top's 2.0%. The ECO round is now one stage (`tapir_fbc-eco`, flow variant round); the longer round of runs top-14 to top-16 stays in rules.mk and ran at commit 8942b51. runs/tapir_fbc_18_port_groups.rst has the figures.
 
 Closed in run top-16: the write-back encoder's clock net and the hold misses. A clock stage splits that 204 um net at its 18 leaves, with a BUFx24 at their centroid and one BUFx4 in front of it, which keeps the slow corner's latency and takes the fast corner's 38 ps earlier (`eco_clock_split`, placement estimates), and is routed and extracted before the next repair; the leaves' slew misses and the fast corner's port register skew are gone, and a third fix stage on that extraction repairs hold at every corner in both modes (sign-off's slack check, `--only`). The input buffer of `axi_wready` moved to its port gained nothing: the wire moved to the buffer's other side (runs/tapir_fbc_16_clock_split.rst). Flat timing now counts the port budgets from the top's own registers, as sign-off does, and its input-port hold misses were that count's (FF hold −13.5 ps instead of −50.4 ps on run top-15). `make handoff` gathers revision A's hand-off: the top's own timing views (one corner a session) and LEF abstract, its pin list, the partition's views, netlists, extractions and the sign-off reports.
 
@@ -68,7 +70,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: the top's layout on the RTL of commit 5da1df6 (run top-17), through its route and ECO round, and its sign-off, which is the next work; until then the top's figures are those of the old RTL's layout. On that layout: the last misses after the ECO round (run top-16: setup −4.3 ps at SS on `axi_wready` into the W slice's clock gate enable, whose logic sits 44 um from the gate and 105 um from the port; slew on 2 request register inputs fed across `u_dec0`); a whole sign-off run of run top-16's layout; a clean route of the top (31 router violations and 7 LVS shorts in run top-16, at the partitions' edges, where nets on M7 just inside an edge drop to M6 onto the partition's obstruction and pins; `make tapir_fbc-edge-trial` routes with M7 and V6 closed inside the edges from the global route on: its global route ran, 258 overflows against 248, its detailed route has not); the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, reads no miss into the copies and flat timing reads −27.4 ps into `u_dec7`, and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view; `make signoff` end to end from a clean checkout: a fresh clone rebuilds the partition to its views and the top to its global route the same as runs dec-10 and top-12 (runs/clean_checkout_01.rst), the top's route, ECO round and the sign-off from it have not run; revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
+Open: the top's ECO round on run top-18's route and the top's sign-off on the RTL of commit 5da1df6, which are the next work. On run top-18's route (build/signoff/t18_route): setup −101.4 ps at SS, most of it on the return trunks into the south partitions, where the last repeater `wire2360` takes a 636 ps slew from a long wire; hold −63.0 ps at FF on 1,046 endpoints; slew on 349 pins at SS; port register skew 128.1 ps on the AR slice and the links; removal −13.8 ps in shift on the reset synchronizers; 38 router violations at the partitions' edges, where nets on M7 just inside an edge drop to M6 onto the partition's obstruction and pins, as on the old RTL (`make tapir_fbc-edge-trial` routes with M7 and V6 closed inside the edges from the global route on: on the old RTL its global route ran, 258 overflows against 248, its detailed route has not). Not run on run top-18: LVS, the deck, the routing and antenna checks, the RTL match, crossings, the gate simulation, flat timing and a whole sign-off run. From the old RTL's layout, still to judge on the new one: the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, read no miss into the copies and flat timing read −27.4 ps into `u_dec7` (run top-16), and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view. `make signoff` end to end from a clean checkout: a fresh clone rebuilt the partition to its views and the top to its global route the same as runs dec-10 and top-12 (runs/clean_checkout_01.rst); the top's route, ECO round and the sign-off from it have not run so. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
 
 ## Layout of the repository
 
