@@ -298,11 +298,11 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - tapir_fbc_17_reset_stages.rst
    * - top-18
      - tapir_fbc
-     - the port buffers held in their ports' strips in global placement (commit 3138abf), on the RTL of commit 5da1df6: routed to GDS, 38 router violations at the partitions' edges; sign-off's checks on the route before the ECO round (``--only``, build/signoff/t18_route): setup and hold below, slew on 349 pins, port register skew 128.1 ps, 241.5 mW; the IR stand-in with the top's sign-off power: VDD 1.37%, VSS 1.87%
-     - −101.4 (sign-off, routed, before the ECO round)
-     - −2,195 (74 endpoints)
-     - −63.0 (FF, 1,046 endpoints)
+     - the port buffers held in their ports' strips in global placement (commit 3138abf), on the RTL of commit 5da1df6: routed to GDS (38 router violations) and through a one-stage ECO round (39); sign-off's checks (``--only``) on the route, build/signoff/t18_route: setup −101.4 ps, hold −63.0 ps (1,046 endpoints), slew on 349 pins; after the round, build/signoff/t18_eco: setup −191.0 ps (a weak slew buffer in a return trunk), hold −59.3 ps (336), slew on 140 pins, port register skew 129.5 ps, 241.7 mW; the IR stand-in with the top's sign-off power: VDD 1.37%, VSS 1.87% on both
+     - −191.0 (sign-off, after the ECO round; −101.4 before it)
+     - −3,763 (79 endpoints)
+     - −59.3 (FF, 336 endpoints)
      - 273
-     - 38 router violations
-     - 43,697 cells at the clock tree, 72% utilization
+     - 39 router violations
+     - 47,856 cells after the ECO round, 72% utilization
      - tapir_fbc_18_port_groups.rst

@@ -226,3 +226,126 @@ the same node (run top-17). The bad input, each partition at one landing
 (``make check-spread-bad`` with the same files,
 build/ir_spread/t18_route_bad), fails on both nets: VDD 10.81% and VSS
 9.79%.
+
+The ECO round
+-------------
+
+The round is one stage on the main route (``make TOP_PARTITION= -o
+tapir_fbc-final tapir_fbc-eco``, flow variant ``round``, from 04:24). Its
+repair (``build/flow/tapir_fbc/7_round.log``, ten threads, beside the
+sign-off run above) read the route's extraction (setup −101.44 ps and hold
+−63.03 ps on the flow's constraints with the resets' release) and made:
+
+- clock moves (``port_clock.tcl``): 16 clock gates and 16 port register
+  leaves moved to tree nets of the right arrival; 4 gates and 23 leaves
+  had none near enough (the links of rows 2 and 3, up to 122.9 ps late);
+- clock fixes (``clock_fix.tcl``): 2 register clock buffers and 97 delay
+  buffers on early port registers. ``FLW-0936`` lists 56 port registers
+  that are late and that a delay buffer cannot help: the link slices'
+  valid flops, 39 to 123 ps late, and 40 of the W slice's data flops, 39
+  to 43 ps late;
+- input buffers moved to their ports: ``axi_wready``'s ``input316`` (158.6
+  um) and ``pix_ready[6]``'s ``hold8387`` (21.2 um);
+- the repair: 915 buffers on 630 nets for 654 slew and 9 capacitance
+  violations, 89 resizes for setup (``RSZ-0062``: not all repaired), 3,147
+  hold buffers on 1,758 endpoints;
+- threshold swaps: 67 cells on the worst paths of 22 endpoints;
+- after it, on the route's extraction with the touched nets' old
+  parasitics: setup −66.19 ps, hold +9.16 ps; 7,132 nets lose their wires.
+
+Its route (``7_round_route.log``, twelve threads, eight rounds) has 7,446
+touched nets, 8,442 scan-pin nets within 3 um of them and 12 nets with a
+V6 via just inside a partition's edge (``FLW-0994``, ``FLW-0917``,
+``FLW-0918``). The first round took 40 minutes and left 26,639
+violations, twice the main route's first round. Violations by round:
+26,639, 1,889, 1,128, 151, 88, 46, 46, 39; 94 minutes, 26.7 GB at its peak;
+939,443 um of wire. The 39 (``eco_route_drc.rpt``) are 26 shorts, 12 V6 cut
+shorts and one M6 spacing, all at the partitions' east and west edges
+(31 at x 224 to 226 um, 8 at x 238 to 239 um). The 12 V6 cuts lie on the
+stage's V6 blockage inside the edges, which is taken out after the route
+(``FLW-0922``). The flow's final report and GDS followed, and the result is
+published as ``7_eco``.
+
+.. image:: img/tapir_fbc_18_eco.png
+   :width: 800
+
+Run top-18 after its ECO round (``7_eco.odb``,
+``scripts/flow/picture_run.tcl``).
+
+Sign-off on the ECO round's layout
+----------------------------------
+
+``signoff run signoff/tapir_fbc.toml --only
+parasitics,corners,power,ir,slack,clocks,electrical,equiv,structure -j 8
+--out build/signoff/t18_eco`` on ``7_eco`` (no verdict, since ``--only``
+was given). At the clock tree's report of the stage
+(``7_eco_timing.rpt``): 47,856 standard cells (9,561 sequential), 8,016.3
+um2, SLVT 5.5%, 72% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route, before the round (``t18_route``)
+     - after the round (``t18_eco``)
+   * - setup, func, SS
+     - −101.4 ps, 74 endpoints
+     - −191.0 ps, 79 endpoints (by 3.763 ns in all)
+   * - hold, func, FF
+     - −63.0 ps, 1,046 endpoints
+     - −59.3 ps, 336 endpoints
+   * - hold, func, SS / TT
+     - −59.8 / −56.3 ps
+     - −14.6 / −40.2 ps
+   * - removal, shift
+     - −13.8 ps (4 endpoints)
+     - met
+   * - slew over 320 ps, SS / TT / FF
+     - 349 / 64 / 54 pins, worst 636.3 ps
+     - 140 / 82 / 70 pins, worst 748.2 ps (``wire3706/A``)
+   * - port register skew, SS / TT / FF
+     - 128.1 / 110.7 / 101.4 ps (17, 16, 16 registers)
+     - 129.5 / 109.6 / 98.7 ps (64, 12, 12 registers; the worst
+       ``g_link[6].u_slice.skid_valid``)
+   * - clock slew, TT
+     - 67.2 ps, 2 pins
+     - 63.5 ps, 1 pin (``g_cfg[6].u_cfg_slice.south_rvalid``)
+   * - structure, equivalence, parasitics, corners, power
+     - pass
+     - pass
+   * - router violations
+     - 38
+     - 39
+
+The round repaired hold on most endpoints, the removal misses, and 60% of
+the slew pins, but setup at SS got worse. The worst path
+(``timing/func/SS/setup.rpt``) is again a return trunk from
+``u_return.g_column[0]`` into ``u_dec6/rt_data[253]``. The round's slew
+repair put ``wire12396``, a BUFx2, in the middle of the trunk's long wire.
+It drives 65.4 fF with a 432 ps edge, and the BUFx16f after it then takes
+360.2 ps. The setup repair of the same session did not size it up, and
+the flow's estimate after the repair (−66.19 ps) was far from sign-off's
+−191.0 ps. The repair on these trunk nets needs a strong buffer, or the
+long wires split at the lanes (``trunks.tcl``) before the route; that has
+not been tried.
+
+The hold misses left are on paths out of a partition: the worst is
+``u_dec2/cfg_rdata[15]`` into ``g_cfg[2].u_cfg_slice.south_rdata[15]``,
+−59.3 ps at FF, which the round's own repair read as met (+9.16 ps at its
+end). That gap between the flow's reading of the partition's view and
+sign-off's has not been traced.
+
+Power is 241.7 mW (241.5 mW before the round). The IR stand-in on
+``7_eco`` with this run's power files (``scripts/ir/spread --odb
+build/flow/tapir_fbc/results/7_eco.odb --top build/signoff/t18_eco``,
+build/ir_spread/t18_eco) gives the same as on the route: VDD 1.37% (9.61
+mV) and VSS 1.87% (13.10 mV), at the same nodes, within the top's 2.0%.
+Sign-off's own ir check reads VDD 3.07% and VSS 2.77% at the partitions'
+centre nodes, as before (the ``tool:`` row).
+
+Not run
+-------
+
+On this run's layouts: LVS, the deck, the routing and antenna checks,
+the RTL match, crossings, the gate simulation, flat timing and a whole
+sign-off run; the scan shift simulation on the routed netlist.

@@ -2,11 +2,11 @@
 
 Tapir-FBC is the lossless framebuffer compression codec of a mobile application processor's display path, in ASAP7 at 1066.7 MHz. It decodes eight compressed display layers for the compositor and encodes one writeback surface, through one 256-bit AXI4 master. It is built as eight copies of one hardened layer decoder partition (`fbc_dec`) and a top level (`tapir_fbc`) with the AXI master, the read arbiter and return distribution, the writeback encoder, the link slices and a register port.
 
-![The routed top level before its ECO round: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the global route's over-capacity gcells marked on the rows' north edges](runs/img/tapir_fbc_18_route.png)
+![The routed top level after its ECO round: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the global route's over-capacity gcells marked on the rows' north edges](runs/img/tapir_fbc_18_eco.png)
 
-The routed top level on the RTL of commit 5da1df6, before its ECO round (run top-18, build/flow, `6_final.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 38 violations are too small to show; they lie at the partitions' east and west edges. The top's clock nets are routed at the default width and spacing, without the clock tree's double-spacing rule, in the main route and in every ECO route (`grt_layers.tcl`). With overflow left, the global router drops the rule from one congested clock net at a time and starts its rounds again, and with 191 nets carrying it, build/t6 had run four sets of ten rounds after an hour. No check computes crosstalk on these nets.
+The routed top level on the RTL of commit 5da1df6, after its ECO round (run top-18, build/flow, `7_eco.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 39 violations are too small to show; they lie at the partitions' east and west edges. The top's clock nets are routed at the default width and spacing, without the clock tree's double-spacing rule, in the main route and in every ECO route (`grt_layers.tcl`). With overflow left, the global router drops the rule from one congested clock net at a time and starts its rounds again, and with 191 nets carrying it, build/t6 had run four sets of ten rounds after an hour. No check computes crosstalk on these nets.
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit 5da1df6, where the register port, the register block and the `cfg_` chain's stages take their resets through a flop of their own clock, so that an asynchronously asserted reset never reaches a crossing between edges (Tapir-FBC specification, Resets; `scripts/resets/run`). The partition's RTL is unchanged by it. The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10, and again with sign-off version 1.6d on the partition rebuilt from an empty build folder, with the same figures, build/signoff/fbc_dec), an estimate, since the SRAMs in it have a typical-only view. The top is laid out on the new RTL as run top-18 (runs/tapir_fbc_18_port_groups.rst): its port buffers are now inserted ahead of global placement and held in their ports' strips (`port_groups.tcl`), which took run top-17's 1,270 global-route overflows to 273, and it is routed to GDS with 38 router violations at the partitions' edges. Sign-off's checks on that route before its ECO round (`--only`, no verdict, build/signoff/t18_route): structure, equivalence, parasitics, corners and power (241.5 mW) pass; setup misses by 101.4 ps at SS on the return trunks into the south partitions, hold by 63.0 ps at FF, slew on 349 pins at SS, and port register skew by 81 ps (the clocks check fails); the IR stand-in gives VDD 1.37% and VSS 1.87%, within the top's 2.0%, where sign-off's own ir check stays a `tool:` row. The ECO round on it, one stage with the clock moves, clock fixes, repair and threshold swaps and a route of the touched nets (`make tapir_fbc-eco`), has not ended; every check above is open on the pending list. On the old RTL (commit ac8d381) the top was routed to GDS and through a longer ECO round (runs top-14 to top-16), and its last whole sign-off with the deck gave `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v): 23 checks passed, among them the deck (368 windows), equivalence, the RTL match, structure, crossings, constraints, power, the gate simulation, the bench, coverage and mutants, and every failing check was on the pending list; run top-16 closed hold and the clocks check there and left setup −4.3 ps at SS, slew on 2 pins and 31 router violations.
+The design is **not signed off**. RTL freeze is declared at the RTL of commit 5da1df6, where the register port, the register block and the `cfg_` chain's stages take their resets through a flop of their own clock, so that an asynchronously asserted reset never reaches a crossing between edges (Tapir-FBC specification, Resets; `scripts/resets/run`). The partition's RTL is unchanged by it. The partition is routed to GDS and through two ECO rounds, and its whole sign-off passes: `SIGNOFF PASS fbc_dec` (run dec-10, and again with sign-off version 1.6d on the partition rebuilt from an empty build folder, with the same figures, build/signoff/fbc_dec), an estimate, since the SRAMs in it have a typical-only view. The top is laid out on the new RTL as run top-18 (runs/tapir_fbc_18_port_groups.rst): its port buffers are now inserted ahead of global placement and held in their ports' strips (`port_groups.tcl`), which took run top-17's 1,270 global-route overflows to 273, and it is routed to GDS with 38 router violations at the partitions' edges. Its ECO round, one stage with the clock moves, clock fixes, repair and threshold swaps and a route of the touched nets (`make tapir_fbc-eco`), published it as `7_eco`, with 39 router violations. Sign-off's checks on `7_eco` (`--only`, no verdict, build/signoff/t18_eco): structure, equivalence, parasitics, corners and power (241.7 mW) pass; setup misses by 191.0 ps at SS on the return trunks into the south partitions (101.4 ps before the round, whose slew repair put a weak buffer in a trunk's long wire), hold by 59.3 ps at FF on 336 endpoints (1,046 before), slew on 140 pins at SS (349 before), and port register skew by 83 ps on the link slices (the clocks check fails); the IR stand-in gives VDD 1.37% and VSS 1.87%, within the top's 2.0%, where sign-off's own ir check stays a `tool:` row. Every check that misses is open on the pending list, and no whole sign-off run has judged this layout. On the old RTL (commit ac8d381) the top was routed to GDS and through a longer ECO round (runs top-14 to top-16), and its last whole sign-off with the deck gave `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v): 23 checks passed, among them the deck (368 windows), equivalence, the RTL match, structure, crossings, constraints, power, the gate simulation, the bench, coverage and mutants, and every failing check was on the pending list; run top-16 closed hold and the clocks check there and left setup −4.3 ps at SS, slew on 2 pins and 31 router violations.
 
 ## Targets and results
 
@@ -35,18 +35,18 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Partition data slew | 320 ps | (estimate) 0 pins over, worst 317.3 ps at SS (22 pins, worst 601.5 ps, after the first ECO round) | sign-off, runs dec-8 and dec-10 |
 | Top setup and hold after the clock tree | 0 ps | run top-18, on the RTL of commit 5da1df6: setup −82.3 ps (12 endpoints, the worst `u_wb_encoder.u_writer.lead[3]`) and hold −0.6 ps with 3,941 hold buffers, in the stage's own repair on placement estimates (build/flow); run top-17, before the port buffers were held in their strips: −124.3 ps on `scan_out[0]`, whose port buffer lay in the centre channel, and +5.0 ps with 3,815. On the old RTL (run top-12): −1.5 ps and +5.0 ps, 4,235 hold buffers | runs top-18, top-17 and top-12 (build/flow) |
 | Top global route | no overflow | run top-18, on the RTL of commit 5da1df6, with the port buffers held in their ports' strips in global placement (`port_groups.tcl`): 273 overflows (M7 127, M4 105, M5 21, M6 16), all on the rows' north edges and in the centre channel, and 1,022,216 um of wire; run top-17 before that: 1,270 overflows (M6 785, a cluster down `u_dec0`'s east edge) and 1,335,955 um; on the old RTL, run top-12: 248 and 1,052,906 um. M7 over the partitions is given its real capacity (`grt_layers.tcl`); the same tree without that gave 851 overflows on the old RTL (build/v12g) | runs top-18, top-17 and top-12 |
-| Top detailed route | clean | run top-18, before its ECO round: 38 violations after sixteen rounds (37 shorts and one M6 spacing, all at the partitions' east and west edges, 20 of them on M6), 933,383 um of wire; sign-off's routing check has not run on it. On the old RTL, after the ECO round (run top-16): 31 violations, and sign-off's check read 18 markers and 7 traced shorts | runs top-18 (build/flow, `5_route_drc.rpt`) and top-16 |
-| Top routed setup and hold | 0 ps | (estimate) run top-18 before its ECO round (`6_final`, sign-off with `--only`, build/signoff/t18_route): setup −101.4 ps at SS (74 of 21,426 endpoints; the worst from the return head into `u_dec6/rt_data[55]`), met at TT (+37.3 ps) and FF (+99.3 ps); hold −59.8, −56.3 and −63.0 ps at SS, TT and FF (1,046 endpoints at FF), the same in shift; removal −13.8 ps in shift on the reset synchronizers. On the old RTL after its ECO round (run top-16): setup −4.3 ps at SS on one clock gate enable behind `axi_wready`, hold met at every corner | sign-off, runs top-18 (`--only`) and top-16 (`--only`) |
-| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | (estimate) run top-18 before its ECO round (build/signoff/t18_route): slew over on 349 pins at SS, 64 at TT and 54 at FF (worst `wire2360/A`, a return trunk repeater, 636.3 ps); port register skew 128.1 ps at SS, 110.7 ps at TT and 101.4 ps at FF (17 of 1,933 port registers, on the AR slice and the links), so the clocks check fails; clock slew met. On the old RTL after its ECO round (run top-16): 2 slew pins, and the clocks check passed | sign-off, runs top-18 and top-16 |
-| Top LVS, equivalence, RTL match | clean | run top-18 before its ECO round: equivalence passes (build/signoff/t18_route); LVS and the RTL match have not run on it. On the old RTL: 7 LVS shorts, none between supplies, at the partitions' edges (run top-16, `--only`), the RTL match passed (run top-15) | sign-off, runs top-18, top-16 and top-15 |
+| Top detailed route | clean | run top-18 after its ECO round (`7_eco`): 39 violations after the round's route of the touched nets (26 shorts, 12 V6 cut shorts on the stage's edge blockage and one M6 spacing, all at the partitions' east and west edges), 939,443 um of wire; before the round: 38 after sixteen rounds, 933,383 um; sign-off's routing check has not run on either. On the old RTL, after its ECO round (run top-16): 31 violations, and sign-off's check read 18 markers and 7 traced shorts | runs top-18 (build/flow, `eco_route_drc.rpt`, `5_route_drc.rpt`) and top-16 |
+| Top routed setup and hold | 0 ps | (estimate) run top-18 after its ECO round (`7_eco`, sign-off with `--only`, build/signoff/t18_eco): setup −191.0 ps at SS (79 endpoints; the five worst on the return trunks into `u_dec6` and `u_dec4`, where the round's slew repair put a BUFx2 in a trunk's long wire); hold −14.6, −40.2 and −59.3 ps at SS, TT and FF (336 endpoints at FF; the five worst from `u_dec2`'s `cfg_rdata` into its `cfg_` stage), about the same in shift; removal met. Before the round (`6_final`, build/signoff/t18_route): setup −101.4 ps (74 endpoints), hold −63.0 ps at FF (1,046 endpoints), removal −13.8 ps in shift. On the old RTL after its ECO round (run top-16): setup −4.3 ps at SS on one clock gate enable behind `axi_wready`, hold met at every corner | sign-off, runs top-18 (`--only`) and top-16 (`--only`) |
+| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | (estimate) run top-18 after its ECO round (build/signoff/t18_eco): slew over on 140 pins at SS, 82 at TT and 70 at FF (worst `wire3706/A` 748.2 ps); port register skew 129.5 ps at SS (64 of 1,933 port registers), 109.6 ps at TT and 98.7 ps at FF (12), the worst on the link slices of rows 2 and 3, which no clock move could reach; clock slew 63.5 ps at TT on one pin; so the clocks check fails. Before the round (build/signoff/t18_route): 349, 64 and 54 slew pins, port register skew 128.1 ps. On the old RTL after its ECO round (run top-16): 2 slew pins, and the clocks check passed | sign-off, runs top-18 and top-16 |
+| Top LVS, equivalence, RTL match | clean | run top-18: equivalence passes before and after the ECO round (build/signoff/t18_route, t18_eco); LVS and the RTL match have not run on it. On the old RTL: 7 LVS shorts, none between supplies, at the partitions' edges (run top-16, `--only`), the RTL match passed (run top-15) | sign-off, runs top-18, top-16 and top-15 |
 | Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist of the old RTL; not run on run top-18 | sign-off, run top-15 |
-| Top power, IR drop, DRC | 2.0%; clean | 241.5 mW at sign-off (run top-18 before its ECO round, build/signoff/t18_route; 226.5 mW of it the eight partitions); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same on every layout since run top-11); the stand-in `scripts/ir/spread`, with each partition's power drawn through the top's landings as its own sign-off's solution draws it and the top's cells at their sign-off power (242.0 mW in all), on that route: VDD 1.37% (9.61 mV) and VSS 1.87% (13.10 mV, over `u_dec3`'s SRAMs at the west edge), both within the top's 2.0% (build/ir_spread/t18_route); the deck has not run on run top-18 (on the old RTL it passed on the 368 of 1,836 windows that it draws, run top-15) | sign-off and `scripts/ir/spread`, run top-18; the deck, run top-15 |
+| Top power, IR drop, DRC | 2.0%; clean | 241.7 mW at sign-off after the ECO round (run top-18, build/signoff/t18_eco; 241.5 mW before it, build/signoff/t18_route; 226.5 mW of it the eight partitions); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same on every layout since run top-11); the stand-in `scripts/ir/spread`, with each partition's power drawn through the top's landings as its own sign-off's solution draws it and the top's cells at their sign-off power (242.0 mW in all as it reads the files), on run top-18's `7_eco`: VDD 1.37% (9.61 mV) and VSS 1.87% (13.10 mV, over `u_dec3`'s SRAMs at the west edge), both within the top's 2.0% (build/ir_spread/t18_eco; the same on the route before the round, build/ir_spread/t18_route, where each partition at one landing fails with 10.81% and 9.79%); the deck has not run on run top-18 (on the old RTL it passed on the 368 of 1,836 windows that it draws, run top-15) | sign-off and `scripts/ir/spread`, run top-18; the deck, run top-15 |
 | Scan shift through every chain | every chain shifts | partition 4 of 4 (routed); top 36 of 36 on run top-18's clock-tree netlist, on the RTL of commit 5da1df6 (build/scan/t18; run top-17's gave the same, build/scan/t17), and on run top-16's netlist after the ECO round, on the old RTL (build/scan/t16) | `make scan-shift-*`, integration notes |
 | Flat timing across the hierarchy | 0 ps | not run on run top-18. On the old RTL after the ECO round, with the port budgets counted from the top's own registers as sign-off's top view counts them (run top-16): func setup −27.4 ps (into `u_dec7`) and hold +18.2 ps at SS, setup +164.0 ps and hold −8.4 ps at FF (out of `u_dec4`, where sign-off through the partition's view reads no miss); shift hold +2.1 ps (SS) and −8.4 ps (FF); the worst hold ending inside a copy +8.9 ps. Run top-15: −25.3, +16.5, +175.0 and −13.5 ps; run top-14: −57.2, −4.7, +135.9 and −37.8 ps (budgets then from every flat register) | `make flat-timing`, runs top-16 (build/flat_t16) and top-15 (build/flat_t15v) with dec-10 |
 
 ## Status
 
-Closed in run top-18: the top's layout on the mended RTL, through its route. Run top-17 had placed the port buffers, which the stock placement stage inserts after the floorplan has grouped the units' cells into the strips, as free cells, and 1,396 of its 2,015 ports ended more than 50 um from their nets' cells after global placement; the port nets then held most of the placement's extra wire (1,125,565 um of legalized HPWL against 893,502 on the old RTL) and the global route overflowed 1,270 times. The top's own place script now inserts the port buffers ahead of global placement and puts each into its port's strip (`port_groups.tcl`): 134 ports over 50 um, 852,523 um of HPWL, 273 overflows and 1,022,216 um of global route, and a detailed route of 38 violations. A trial with the routability loop off as well met setup better at the tree but was worse at global route: 312 overflows, and setup −68.0 and hold −111.1 ps on the global route's estimate against −22.5 and −54.4 ps. The IR stand-in on the routed top with the top's sign-off power gives VDD 1.37% and VSS 1.87%, within the top's 2.0%. The ECO round is now one stage (`tapir_fbc-eco`, flow variant round); the longer round of runs top-14 to top-16 stays in rules.mk and ran at commit 8942b51. runs/tapir_fbc_18_port_groups.rst has the figures.
+Closed in run top-18: the top's layout on the mended RTL, through its route. Run top-17 had placed the port buffers, which the stock placement stage inserts after the floorplan has grouped the units' cells into the strips, as free cells, and 1,396 of its 2,015 ports ended more than 50 um from their nets' cells after global placement; the port nets then held most of the placement's extra wire (1,125,565 um of legalized HPWL against 893,502 on the old RTL) and the global route overflowed 1,270 times. The top's own place script now inserts the port buffers ahead of global placement and puts each into its port's strip (`port_groups.tcl`): 134 ports over 50 um, 852,523 um of HPWL, 273 overflows and 1,022,216 um of global route, and a detailed route of 38 violations. A trial with the routability loop off as well met setup better at the tree but was worse at global route: 312 overflows, and setup −68.0 and hold −111.1 ps on the global route's estimate against −22.5 and −54.4 ps. The IR stand-in on the routed top with the top's sign-off power gives VDD 1.37% and VSS 1.87%, within the top's 2.0%. The ECO round is now one stage (`tapir_fbc-eco`, flow variant round); the longer round of runs top-14 to top-16 stays in rules.mk and ran at commit 8942b51. On run top-18 the round took hold from 1,046 failing endpoints at FF to 336, slew from 349 pins to 140 and the removal misses to none, and setup from −101.4 to −191.0 ps; the IR stand-in on its result is the same, VDD 1.37% and VSS 1.87%. runs/tapir_fbc_18_port_groups.rst has the figures.
 
 Closed in run top-16: the write-back encoder's clock net and the hold misses. A clock stage splits that 204 um net at its 18 leaves, with a BUFx24 at their centroid and one BUFx4 in front of it, which keeps the slow corner's latency and takes the fast corner's 38 ps earlier (`eco_clock_split`, placement estimates), and is routed and extracted before the next repair; the leaves' slew misses and the fast corner's port register skew are gone, and a third fix stage on that extraction repairs hold at every corner in both modes (sign-off's slack check, `--only`). The input buffer of `axi_wready` moved to its port gained nothing: the wire moved to the buffer's other side (runs/tapir_fbc_16_clock_split.rst). Flat timing now counts the port budgets from the top's own registers, as sign-off does, and its input-port hold misses were that count's (FF hold −13.5 ps instead of −50.4 ps on run top-15). `make handoff` gathers revision A's hand-off: the top's own timing views (one corner a session) and LEF abstract, its pin list, the partition's views, netlists, extractions and the sign-off reports.
 
@@ -70,7 +70,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: the top's ECO round on run top-18's route and the top's sign-off on the RTL of commit 5da1df6, which are the next work. On run top-18's route (build/signoff/t18_route): setup −101.4 ps at SS, most of it on the return trunks into the south partitions, where the last repeater `wire2360` takes a 636 ps slew from a long wire; hold −63.0 ps at FF on 1,046 endpoints; slew on 349 pins at SS; port register skew 128.1 ps on the AR slice and the links; removal −13.8 ps in shift on the reset synchronizers; 38 router violations at the partitions' edges, where nets on M7 just inside an edge drop to M6 onto the partition's obstruction and pins, as on the old RTL (`make tapir_fbc-edge-trial` routes with M7 and V6 closed inside the edges from the global route on: on the old RTL its global route ran, 258 overflows against 248, its detailed route has not). Not run on run top-18: LVS, the deck, the routing and antenna checks, the RTL match, crossings, the gate simulation, flat timing and a whole sign-off run. From the old RTL's layout, still to judge on the new one: the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, read no miss into the copies and flat timing read −27.4 ps into `u_dec7` (run top-16), and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view. `make signoff` end to end from a clean checkout: a fresh clone rebuilt the partition to its views and the top to its global route the same as runs dec-10 and top-12 (runs/clean_checkout_01.rst); the top's route, ECO round and the sign-off from it have not run so. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
+Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. On run top-18's `7_eco` (build/signoff/t18_eco): setup −191.0 ps at SS on the return trunks into the south partitions, where the ECO round's slew repair put a BUFx2 (`wire12396`, 65.4 fF, 432 ps edge) in a trunk's long wire and the setup repair did not size it up, so the flow read −66.19 ps where sign-off reads −191.0 ps; a strong buffer there, or the trunks' long wires split at their lanes before the route, has not been tried. Hold −59.3 ps at FF on 336 endpoints, the worst from `u_dec2`'s `cfg_rdata` into its `cfg_` stage, which the round's repair read as met: that gap between the flow's reading of the partition's view and sign-off's has not been traced. Slew on 140 pins at SS; port register skew 129.5 ps on the link slices of rows 2 and 3, which no clock move could reach; clock slew 63.5 ps at TT on one `cfg_` stage; 39 router violations at the partitions' edges, where nets on M7 just inside an edge drop to M6 onto the partition's obstruction and pins, as on the old RTL (`make tapir_fbc-edge-trial` routes with M7 and V6 closed inside the edges from the global route on: on the old RTL its global route ran, 258 overflows against 248, its detailed route has not). Not run on run top-18: LVS, the deck, the routing and antenna checks, the RTL match, crossings, the gate simulation, flat timing and a whole sign-off run. From the old RTL's layout, still to judge on the new one: the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, read no miss into the copies and flat timing read −27.4 ps into `u_dec7` (run top-16), and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view. `make signoff` end to end from a clean checkout: a fresh clone rebuilt the partition to its views and the top to its global route the same as runs dec-10 and top-12 (runs/clean_checkout_01.rst); the top's route, ECO round and the sign-off from it have not run so. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
 
 ## Layout of the repository
 
