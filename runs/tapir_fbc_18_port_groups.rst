@@ -348,4 +348,7 @@ Not run
 
 On this run's layouts: LVS, the deck, the routing and antenna checks,
 the RTL match, crossings, the gate simulation, flat timing and a whole
-sign-off run; the scan shift simulation on the routed netlist.
+sign-off run.
+
+The scan shift simulation on ``7_eco.v`` (``make scan-shift-tapir_fbc
+SCAN_WORK=build/scan/t18_eco``) gives ``SCAN SHIFT PASS: 36 chains``.

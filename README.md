@@ -41,7 +41,7 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Top LVS, equivalence, RTL match | clean | run top-18: equivalence passes before and after the ECO round (build/signoff/t18_route, t18_eco); LVS and the RTL match have not run on it. On the old RTL: 7 LVS shorts, none between supplies, at the partitions' edges (run top-16, `--only`), the RTL match passed (run top-15) | sign-off, runs top-18, top-16 and top-15 |
 | Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on the synthesised and the final netlist of the old RTL; not run on run top-18 | sign-off, run top-15 |
 | Top power, IR drop, DRC | 2.0%; clean | 241.7 mW at sign-off after the ECO round (run top-18, build/signoff/t18_eco; 241.5 mW before it, build/signoff/t18_route; 226.5 mW of it the eight partitions); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same on every layout since run top-11); the stand-in `scripts/ir/spread`, with each partition's power drawn through the top's landings as its own sign-off's solution draws it and the top's cells at their sign-off power (242.0 mW in all as it reads the files), on run top-18's `7_eco`: VDD 1.37% (9.61 mV) and VSS 1.87% (13.10 mV, over `u_dec3`'s SRAMs at the west edge), both within the top's 2.0% (build/ir_spread/t18_eco; the same on the route before the round, build/ir_spread/t18_route, where each partition at one landing fails with 10.81% and 9.79%); the deck has not run on run top-18 (on the old RTL it passed on the 368 of 1,836 windows that it draws, run top-15) | sign-off and `scripts/ir/spread`, run top-18; the deck, run top-15 |
-| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed); top 36 of 36 on run top-18's clock-tree netlist, on the RTL of commit 5da1df6 (build/scan/t18; run top-17's gave the same, build/scan/t17), and on run top-16's netlist after the ECO round, on the old RTL (build/scan/t16) | `make scan-shift-*`, integration notes |
+| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed); top 36 of 36 on run top-18's netlist after its ECO round (`7_eco.v`, build/scan/t18_eco) and on its clock-tree netlist (build/scan/t18), on the RTL of commit 5da1df6, and on run top-16's netlist after the ECO round, on the old RTL (build/scan/t16) | `make scan-shift-*`, integration notes |
 | Flat timing across the hierarchy | 0 ps | not run on run top-18. On the old RTL after the ECO round, with the port budgets counted from the top's own registers as sign-off's top view counts them (run top-16): func setup −27.4 ps (into `u_dec7`) and hold +18.2 ps at SS, setup +164.0 ps and hold −8.4 ps at FF (out of `u_dec4`, where sign-off through the partition's view reads no miss); shift hold +2.1 ps (SS) and −8.4 ps (FF); the worst hold ending inside a copy +8.9 ps. Run top-15: −25.3, +16.5, +175.0 and −13.5 ps; run top-14: −57.2, −4.7, +135.9 and −37.8 ps (budgets then from every flat register) | `make flat-timing`, runs top-16 (build/flat_t16) and top-15 (build/flat_t15v) with dec-10 |
 
 ## Status
