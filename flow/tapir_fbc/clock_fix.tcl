@@ -27,6 +27,18 @@
 # number of buffers. The legalizer and the incremental global route of
 # eco.tcl place and route them; their nets are short, so their missing
 # extraction leaves the timer's latency about right.
+# The first name prefix_N from start on that no cell and no net of the
+# block bears (with _net for the net): a second ECO round finds the first
+# round's clock_local_0 and port_delay_0 in place
+proc eco_free_name {prefix start} {
+  set block [ord::get_db_block]
+  set n $start
+  while {[$block findInst ${prefix}_$n] ne "NULL" || [$block findNet ${prefix}_${n}_net] ne "NULL"} {
+    incr n
+  }
+  return $n
+}
+
 proc eco_clock_locals {register_limit buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -54,7 +66,7 @@ proc eco_clock_locals {register_limit buffer_cell} {
   }
   foreach entry $slow {
     lassign $entry inst net slew
-    set name "clock_local_$buffered"
+    set name "clock_local_[eco_free_name clock_local $buffered]"
     set buffer [odb::dbInst_create $block $master $name]
     set local [odb::dbNet_create $block ${name}_net]
     $local setSigType CLOCK
@@ -143,7 +155,7 @@ proc eco_port_delay {limit margin buffer_cell} {
       if {$offset >= -$bound} {
         break
       }
-      set buffer_name "port_delay_$added"
+      set buffer_name "port_delay_[eco_free_name port_delay $added]"
       set buffer [odb::dbInst_create $block $master $buffer_name]
       set net [odb::dbNet_create $block ${buffer_name}_net]
       $net setSigType CLOCK

@@ -6,13 +6,15 @@
 # session of its own. The result is written as the fill stage of the flow
 # variant, whose final report and GDS the flow then makes as usual.
 #
-# rules.mk runs it once in the ECO round (flow variant round), on the main
-# route, with every step below but the clock split: the clock moves of
+# rules.mk runs it twice. The first round (flow variant round), on the
+# main route, has every step below but the clock split: the clock moves of
 # port_clock.tcl, the clock fixes of clock_fix.tcl (ECO_CLOCK_LOCAL,
 # ECO_PORT_DELAY), input buffers moved to their ports (ECO_INPUT_BUFFERS),
 # the repair with the resets' release timed too (ECO_EXTRA_SDC) and wider
 # margins, and threshold swaps after it (ECO_VT_SWAP); eco_route.tcl then
-# routes only the touched nets.
+# routes only the touched nets. The second round (flow variant round2), on
+# the first one's route, has the same steps with the changed nets
+# estimated (ECO_PARASITICS) and no setup repair (ECO_SETUP_REPAIR=0).
 #
 # The round of runs top-14 to top-16 (commit 8942b51, rules.mk) ran it five
 # times:
@@ -67,6 +69,56 @@ remove_fillers
 source flow/tapir_fbc/grt_layers.tcl
 global_route -start_incremental -allow_congestion
 
+# Parasitics of the nets that the round changes (ECO_PARASITICS)
+# A net whose pins change loses its extracted parasitics. With no estimate
+# source set, the timer then sees it without its wire: in run top-18's round
+# repair_design put a BUFx2 (wire12396) into a return trunk's long wire,
+# the round read -66.2 ps of setup slack where sign-off read -191.0 ps on
+# its route, and its hold repair read the paths out of u_dec2's cfg_rdata
+# as met where sign-off read -59.3 ps. ECO_PARASITICS=placement estimates
+# every changed net from its placement (the layer settings of rc.tcl)
+# while the others keep their extraction; eco_estimate does it for the
+# clock nets that the moves below change, before the next step reads their
+# arrivals. repair_timing would switch a routed database to the detailed
+# router's source, which estimates a changed net from its global route; in
+# trials on run top-18's 7_eco that stopped on nets whose guides miss pins
+# (GRT-0703 in the setup repair, RSZ-0074 in repair_design), so it runs
+# with the placement source kept (eco_repair_timing).
+set eco_parasitics [env_var_exists_and_non_empty ECO_PARASITICS]
+if {$eco_parasitics} {
+  est::set_parasitics_src $::env(ECO_PARASITICS)
+}
+proc eco_estimate {nets} {
+  if {!$::eco_parasitics} {
+    return
+  }
+  foreach net $nets {
+    if {$net eq "NULL"} {
+      continue
+    }
+    set timer_net [get_nets -quiet [$net getName]]
+    if {$timer_net ne ""} {
+      est::estimate_parasitic_net $timer_net
+    }
+  }
+}
+proc eco_repair_timing {args} {
+  if {!$::eco_parasitics} {
+    repair_timing {*}$args
+    return
+  }
+  rename ::design_is_routed ::eco_design_is_routed
+  proc ::design_is_routed {args} {
+    return 0
+  }
+  set failed [catch {repair_timing {*}$args} message]
+  rename ::design_is_routed {}
+  rename ::eco_design_is_routed ::design_is_routed
+  if {$failed} {
+    error $message
+  }
+}
+
 # Clock gates, then port registers' leaves, to tree nets of the right
 # arrival (port_clock.tcl), on the extracted parasitics; their clock nets are
 # routed again below. The moves come after the incremental global route has
@@ -80,6 +132,7 @@ if {![info exists ::env(ECO_CLOCK_MOVES)] || $::env(ECO_CLOCK_MOVES)} {
   set clock_changed [gate_clock_balance slow]
   set clock_changed [dict merge $clock_changed [port_clock_balance slow]]
   port_clock_loops
+  eco_estimate [dict values $clock_changed]
 }
 
 # Registers with slow clock edges get a clock buffer of their own
@@ -184,10 +237,16 @@ set setup_margin 5
 if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
+# ECO_SETUP_REPAIR=0 leaves setup to the threshold swaps below: in a trial
+# on run top-18's 7_eco with the placement source, the setup repair took
+# the estimate's worst slack from -65.0 to -79.0 ps (axi_wready into the W
+# slice's gate enable) and ended there.
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   repair_design_helper
-  repair_timing -setup -setup_margin $setup_margin -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
+    eco_repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+  eco_repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   report_worst_slack -max
   report_worst_slack -min
 } else {

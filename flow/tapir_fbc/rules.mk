@@ -139,8 +139,8 @@ tapir_fbc-final: tapir_fbc-route
 	done
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final
 
-# ECO round on the routed top, as one stage on the main route's extraction
-# (flow variant round, tapir_fbc-eco-round): eco.tcl with
+# ECO rounds on the routed top. The first is one stage on the main route's
+# extraction (flow variant round, tapir_fbc-eco-round): eco.tcl with
 # - the clock moves of port_clock.tcl (clock gates, then port registers'
 #   leaves, to tree nets of the right arrival);
 # - a clock buffer of its own for each register whose clock edge is slow,
@@ -153,9 +153,26 @@ tapir_fbc-final: tapir_fbc-route
 # - threshold swaps on the worst setup paths after the repair;
 # then eco_route.tcl routes only the touched nets, and the nets with a V6
 # via just inside a partition's edge under a V6 blockage there
-# (edge_cut.tcl). Its results are published as 7_eco.*, and sign-off reads
-# them.
+# (edge_cut.tcl).
 #
+# The second round (flow variant round2, tapir_fbc-eco-round2) is the same
+# on the first round's route, with estimates for the nets that it changes
+# (ECO_PARASITICS, eco.tcl) and no setup repair (ECO_SETUP_REPAIR=0). Its
+# results are published as 7_eco.*, and sign-off reads them.
+tapir_fbc-eco-round2:
+	@$(MAKE) --no-print-directory tapir_fbc-eco-round2-repair
+	@$(MAKE) --no-print-directory tapir_fbc-eco-round2-route
+
+tapir_fbc-eco-round2-repair:
+	$(call eco_repair_stage,round2,$(TOP_ROUND_RESULTS),7_round2,ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
+	  ECO_PARASITICS=placement ECO_SETUP_REPAIR=0 \
+	  ECO_CLOCK_LOCAL="60 BUFx4_ASAP7_75t_L" ECO_PORT_DELAY="46.9 8 BUFx2_ASAP7_75t_R" ECO_INPUT_BUFFERS="10 20" \
+	  ECO_VT_SWAP="15 100" ECO_SETUP_MARGIN=10 HOLD_SLACK_MARGIN=10)
+
+tapir_fbc-eco-round2-route: ECO_ROUTE_END_ITERATION = 7
+tapir_fbc-eco-round2-route:
+	$(call eco_route_and_finish,round2,7_round2_route,7_round2_final,$(TOP_ROUND2_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
+
 # The longer round of runs top-14 to top-16, on the RTL before the register
 # reset mend, ran at commit 8942b51 (tapir_fbc-eco-stage and the targets
 # after it): the round's repair with a whole route, then three fix stages,
@@ -168,6 +185,7 @@ TOP_SWAP_RESULTS = $(BUILD)/results/asap7/tapir_fbc/swap
 TOP_CLK3_RESULTS = $(BUILD)/results/asap7/tapir_fbc/clk3
 TOP_FIX3_RESULTS = $(BUILD)/results/asap7/tapir_fbc/fix3
 TOP_ROUND_RESULTS = $(BUILD)/results/asap7/tapir_fbc/round
+TOP_ROUND2_RESULTS = $(BUILD)/results/asap7/tapir_fbc/round2
 ECO_ROUTE_END_ITERATION ?= $(TOP_ROUTE_END_ITERATION)
 
 # A route of the ECO round (eco_route.tcl) and the flow's final report and
@@ -187,20 +205,27 @@ endef
 # The routed top that the round starts from
 ECO_SOURCE ?= $(call results,tapir_fbc)
 
-.PHONY: tapir_fbc-eco tapir_fbc-eco-round tapir_fbc-eco-round-repair tapir_fbc-eco-round-route tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route tapir_fbc-eco-fix \
+.PHONY: tapir_fbc-eco tapir_fbc-eco-first tapir_fbc-eco-round tapir_fbc-eco-round2 tapir_fbc-eco-round2-repair tapir_fbc-eco-round2-route tapir_fbc-eco-round-repair tapir_fbc-eco-round-route tapir_fbc-eco-stage tapir_fbc-eco-repair tapir_fbc-eco-route tapir_fbc-eco-fix \
   tapir_fbc-eco-fix-repair tapir_fbc-eco-fix-route tapir_fbc-eco-fix2-repair tapir_fbc-eco-fix2-route \
   tapir_fbc-eco-swap tapir_fbc-eco-clk3-repair tapir_fbc-eco-clk3-route tapir_fbc-eco-fix3-repair \
   tapir_fbc-eco-fix3-route
-tapir_fbc-eco: tapir_fbc-final
+tapir_fbc-eco-first: tapir_fbc-final
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_ROUND_RESULTS)/6_final.gds \
 	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_load.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/clock_fix.tcl flow/tapir_fbc/port_buffers.tcl flow/tapir_fbc/eco_swap.tcl flow/tapir_fbc/vt_swap.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
 	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
 	     constraints/tapir_fbc.release.sdc \
 	  -- $(MAKE) --no-print-directory tapir_fbc-eco-round
+
+tapir_fbc-eco: tapir_fbc-eco-first
+	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco2 $(TOP_ROUND2_RESULTS)/6_final.gds \
+	  -- $(STAMPS)/tapir_fbc.eco $(TOP_ROUND_RESULTS)/6_final.odb flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_load.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/clock_fix.tcl flow/tapir_fbc/port_buffers.tcl flow/tapir_fbc/vt_swap.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
+	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
+	     constraints/tapir_fbc.release.sdc \
+	  -- $(MAKE) --no-print-directory tapir_fbc-eco-round2
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
-	  cp -p $(TOP_ROUND_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
+	  cp -p $(TOP_ROUND2_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
 	done
-	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=round REPORT_STEM=7_eco
+	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=round2 REPORT_STEM=7_eco
 
 # A repair part of the ECO round (eco.tcl): flow variant, source results,
 # log stem, eco.tcl's settings. Its result is the repaired database that
