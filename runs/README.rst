@@ -298,7 +298,7 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - tapir_fbc_17_reset_stages.rst
    * - top-18
      - tapir_fbc
-     - the port buffers held in their ports' strips in global placement (commit 3138abf), on the RTL of commit 5da1df6: routed to GDS (38 router violations) and through a one-stage ECO round (39); sign-off's checks (``--only``) on the route, build/signoff/t18_route: setup −101.4 ps, hold −63.0 ps (1,046 endpoints), slew on 349 pins; after the round, build/signoff/t18_eco: setup −191.0 ps (a weak slew buffer in a return trunk), hold −59.3 ps (336), slew on 140 pins, port register skew 129.5 ps, 241.7 mW; the IR stand-in with the top's sign-off power: VDD 1.37%, VSS 1.87% on both
+     - the port buffers held in their ports' strips in global placement (commit 3138abf), on the RTL of commit 5da1df6: routed to GDS (38 router violations) and through a one-stage ECO round (39); sign-off's checks (``--only``) on the route, build/signoff/t18_route: setup −101.4 ps, hold −63.0 ps (1,046 endpoints), slew on 349 pins; after the round, build/signoff/t18_eco: setup −191.0 ps (a weak slew buffer in a return trunk), hold −59.3 ps (336), slew on 140 pins, port register skew 129.5 ps, 241.7 mW; the IR stand-in with the top's sign-off power: VDD 1.37%, VSS 1.87% on both; the whole sign-off on the round's layout, build/signoff/t18_whole: ``SIGNOFF FAIL``, 23 checks pass (the deck on 368 windows among them), record fails, 8 LVS shorts at the partitions' edges, one to VSS; a second ECO round, with the nets that it changes estimated from their placement, read −54.4 ps and +6.7 ps after its repair and routed to 50 router violations; its results went with the machine's build folder before sign-off read them
      - −191.0 (sign-off, after the ECO round; −101.4 before it)
      - −3,763 (79 endpoints)
      - −59.3 (FF, 336 endpoints)

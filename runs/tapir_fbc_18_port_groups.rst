@@ -323,17 +323,11 @@ the slew pins, but setup at SS got worse. The worst path
 ``u_return.g_column[0]`` into ``u_dec6/rt_data[253]``. The round's slew
 repair put ``wire12396``, a BUFx2, in the middle of the trunk's long wire.
 It drives 65.4 fF with a 432 ps edge, and the BUFx16f after it then takes
-360.2 ps. The setup repair of the same session did not size it up, and
-the flow's estimate after the repair (−66.19 ps) was far from sign-off's
-−191.0 ps. The repair on these trunk nets needs a strong buffer, or the
-long wires split at the lanes (``trunks.tcl``) before the route; that has
-not been tried.
-
-The hold misses left are on paths out of a partition: the worst is
-``u_dec2/cfg_rdata[15]`` into ``g_cfg[2].u_cfg_slice.south_rdata[15]``,
-−59.3 ps at FF, which the round's own repair read as met (+9.16 ps at its
-end). That gap between the flow's reading of the partition's view and
-sign-off's has not been traced.
+360.2 ps. The hold misses left are on paths out of a partition: the worst
+is ``u_dec2/cfg_rdata[15]`` into ``g_cfg[2].u_cfg_slice.south_rdata[15]``,
+−59.3 ps at FF. The round's own estimate after its repair read −66.19 ps
+of setup and +9.16 ps of hold. Both gaps have one cause, traced below
+(Why the round misread its repair).
 
 Power is 241.7 mW (241.5 mW before the round). The IR stand-in on
 ``7_eco`` with this run's power files (``scripts/ir/spread --odb
@@ -343,12 +337,125 @@ mV) and VSS 1.87% (13.10 mV), at the same nodes, within the top's 2.0%.
 Sign-off's own ir check reads VDD 3.07% and VSS 2.77% at the partitions'
 centre nodes, as before (the ``tool:`` row).
 
+Why the round misread its repair
+--------------------------------
+
+Trials in ``openroad`` on the round's result (``round/6_final.odb`` with
+its extraction, loaded as ``eco_load.tcl`` loads a round's source, with
+the flow's two corners and the release constraints):
+
+- loaded as it is, the session reads −191.01 ps of setup and −59.28 ps of
+  hold, sign-off's figures, and the path into ``u_dec2``'s stage reads
+  −59.28 ps at the fast corner with the fast corner alone loaded too, so
+  the partition's views and the two-corner session agree with sign-off;
+- ``repair_design`` as the round runs it, with no estimate source set
+  (``EST-0027``): the session then reads −66.79 ps. The nets whose pins it
+  changed lost their extracted parasitics and got none: 989 drivers
+  without parasitics after it, against 778 before, and 170 partly
+  without. The timer saw the trunk's new BUFx2 without its wire;
+- the same with ``est::set_parasitics_src placement`` first: 778 drivers
+  without parasitics before and after (the changed nets are estimated
+  from their placement), the trunk's ``wire12396`` sized to a BUFx4 with a
+  new BUFx16f after it, that path +40.19 ps, and the session's worst
+  −65.01 ps, on ``axi_wready`` into the W slice's gate enables;
+- ``repair_timing`` on a routed block switches to the detailed router's
+  source, which estimates a changed net from its global route: with that,
+  the setup repair stopped on ``GRT-0703`` (a guide that misses a pin),
+  and ``repair_design`` with that source on ``RSZ-0074``. With the
+  placement source kept, the setup repair took the worst slack from
+  −65.0 to −79.0 ps in 14 resizes, and the hold repair found 774
+  endpoints and mended them with 771 buffers (+10.01 ps).
+
+So the round repaired hold on estimates that left out the wires of the
+nets that its clock moves and slew repair had changed, and the hold
+repair's buffers sit where those estimates put the misses. ``eco.tcl``
+now sets the estimate source when ``ECO_PARASITICS`` is given, estimates
+the clock nets that the moves change before the next step reads their
+arrivals, and keeps that source through ``repair_timing``; its setup
+repair can be left out (``ECO_SETUP_REPAIR=0``). The first round stays
+as it ran, without them.
+
+Sign-off on the first round's layout, whole
+-------------------------------------------
+
+``signoff run signoff/tapir_fbc.toml -j 8 --out build/signoff/t18_whole``
+on the first round's ``7_eco``, from 07:06, 1 h 48 min (the deck 6,486
+s of it), beside the second round below. It printed ``SIGNOFF FAIL
+tapir_fbc (not signed off): 23 passed; failed: record; open: routing, ir,
+lvs, slack, clocks, electrical``.
+
+- Pass: lock, design, bench, coverage, mutants (survivors 95 and 98 in
+  the control set), gatesim (20 of 20), size, equiv, rtl, structure,
+  crossings, placement, macros, grid, power, drc (the deck on 368 of the
+  die's 1,836 windows), corners, parasitics, sdc, constrained,
+  exceptions, levels and goals.
+- Fail: record. runs/signoff.csv still held run top-15's figures (setup
+  −3.9 ps, hold −15.8 ps, 991,565 um, 8,348.7 um2); the second round's
+  whole run below records its own.
+- Open, with the figures of the ``--only`` run above: slack, clocks,
+  electrical, and the ``tool:`` row of ir.
+- lvs: 8 shorts, traced in the GDS. One joins VSS,
+  ``g_link[1].u_slice.in_data[118]``, ``in_data[127]`` and ``net3784``,
+  through a V6 via of ``net3800`` at (225.040, 287.184) um, 1.14 um inside
+  ``u_dec1``'s east edge (226.176 um), just beyond the round's 1.0 um V6
+  blockage, onto the partition's VSS on M6. The others are link and trunk
+  nets on M6 at x 226.2 to 226.3 um, just outside the west column's east
+  edges, and ``net2530`` into ``u_dec4`` at x 238.4 um.
+- routing: 0 opens of 49,366 signal nets, nothing above M7, and the same
+  places: 18 M6 shorts, 2 each on M2 to M5 (two nets over ``u_dec1`` and
+  ``u_dec4`` at their edges) and one M6 spacing.
+
+The second ECO round
+--------------------
+
+The second round (flow variant ``round2``, ``make TOP_PARTITION=
+tapir_fbc-eco-round2-repair`` and ``tapir_fbc-eco-round2-route``, from
+07:37) runs ``eco.tcl`` on the first round's route with its settings,
+``ECO_PARASITICS=placement`` and ``ECO_SETUP_REPAIR=0``. Its repair
+(``build/flow/tapir_fbc/7_round2.log``, ten threads) read −191.01 ps and
+−59.28 ps on loading, sign-off's figures, and made:
+
+- clock moves: 8 gates (among them ``g_cfg[2]``'s answer gate, back
+  from the net that the first round gave it, and the arbiter's request
+  gates, 56 to 57 ps late) and 8 leaves; 3 gates and 11 leaves had no net
+  of the right arrival within reach, among them the link slices' valid
+  flops' leaves, 47 to 132 ps late (Port register skew below);
+- one register clock buffer (``clock_local_2``, for ``g_cfg[6]``'s
+  ``south_rvalid``, 68.4 ps at the slow corner) and 55 delay buffers on
+  early port registers;
+- the repair: 241 buffers on 206 nets and 78 resizes for 208 slew
+  violations, and 923 hold buffers on 801 endpoints; the estimate then
+  read −65.15 ps and +10.01 ps;
+- threshold swaps: 41 cells on the worst paths of 22 endpoints; after
+  them −54.37 ps and +6.69 ps. 2,375 nets lose their wires.
+
+Its route (twelve threads, eight rounds, beside the whole sign-off run
+above until 08:54) had 2,501 touched nets and 7,356 scan-pin nets within
+3 um of them. Violations by round: 19,946, 1,251, 741, 148, 108, 91, 53,
+50; it ended at 09:53 with its final report and GDS. Publishing it
+(``make tapir_fbc-eco``) then started the second round's stage again,
+since its stamp had never been written, and the stage's repair empties
+the variant's folder first: the routed result was gone before sign-off
+read it. The repair ran again to the same database (2,375 nets, the same
+file size), and the route was started again at 10:51, at the same thread
+count.
+
+The second start's route gave the same violation counts, round by
+round, up to its eighth round (…, 53, 50) by 12:22. The machine that held
+the build folder was then shut down, before the route's results were
+published or read by sign-off, and the build folder went with it. No
+sign-off run has judged the second round, and its figures above are the
+flow's own estimates. Every result of this run has to be built again from
+the repository; that starts with the partition, from an empty build
+folder (``make fbc_dec-views``).
+
 Not run
 -------
 
-On this run's layouts: LVS, the deck, the routing and antenna checks,
-the RTL match, crossings, the gate simulation, flat timing and a whole
-sign-off run.
+The scan shift simulation on the first round's ``7_eco.v`` (``make
+scan-shift-tapir_fbc SCAN_WORK=build/scan/t18_eco``) gives ``SCAN SHIFT
+PASS: 36 chains``.
 
-The scan shift simulation on ``7_eco.v`` (``make scan-shift-tapir_fbc
-SCAN_WORK=build/scan/t18_eco``) gives ``SCAN SHIFT PASS: 36 chains``.
+Not run on either round's layout: flat timing (``make flat-timing``). Not
+run on the second round's route: sign-off, the scan shift simulation and
+the IR stand-in.
