@@ -26,7 +26,7 @@ handoff: fbc_dec-views tapir_fbc-views
 
 tapir_fbc-views: tapir_fbc-eco
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.views $(TOP_VIEW_DIR)/tapir_fbc.lef \
-	  -- $(STAMPS)/tapir_fbc.eco2 scripts/flow/write_views.tcl constraints/tapir_fbc.views.sdc $(TOP_SDCS) \
+	  -- $(STAMPS)/tapir_fbc.eco scripts/flow/write_views.tcl constraints/tapir_fbc.views.sdc $(TOP_SDCS) \
 	  -- $(MAKE) --no-print-directory tapir_fbc-view-files
 
 # Each corner in a session of its own, from the published database

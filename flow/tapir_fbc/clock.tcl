@@ -222,6 +222,10 @@ foreach corner {slow fast} {
 detailed_placement -max_displacement {27 45}
 estimate_parasitics -placement
 
+# Late port register leaves on repeater chains of their own (leaf_chain.tcl)
+source flow/tapir_fbc/leaf_chain.tcl
+port_clock_chain slow 30.0 12.0 60.0 0.5 BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L {^clkbuf_regs_}
+
 # Scan chains by leaf clock net
 # A shift path between flops of one leaf buffer has no skew and seldom needs
 # a hold buffer. The chains are stitched again as in the partition. A last

@@ -21,10 +21,21 @@ export HOLD_SLACK_MARGIN = 5
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
-# Global routing: M7 stays open over the partitions (grt_layers.tcl)
-export PRE_GLOBAL_ROUTE_TCL  = flow/tapir_fbc/grt_layers.tcl
+# Global routing: M7 stays open over the partitions (grt_layers.tcl), but
+# not within EDGE_STRIP_WIDTH um of their east and west edges, where M7 and
+# V6 are closed from the global route to the end of the detailed route
+# (grt_edge.tcl, route_edge_after.tcl). Every route of the top left its
+# last violations where nets on M7 tracks just inside an edge dropped to M6
+# onto the partition's obstruction and pins, and on run top-18's first ECO
+# round sign-off's LVS traced 8 shorts there, one of them to VSS through a
+# V6 via 1.14 um inside u_dec1's east edge, past the round's 1.0 um V6
+# blockage: the partition's M6 supply straps end 1.08 um inside its edges
+# (its abstract). 2.0 um keeps every V6 via off their ends.
+export PRE_GLOBAL_ROUTE_TCL  = flow/tapir_fbc/grt_edge.tcl
+export EDGE_STRIP_WIDTH      = 2.0
 export POST_GLOBAL_ROUTE_TCL = flow/tapir_fbc/grt_layers_after.tcl
 export PRE_DETAIL_ROUTE_TCL  = flow/tapir_fbc/grt_layers_after.tcl
+export POST_DETAIL_ROUTE_TCL = flow/tapir_fbc/route_edge_after.tcl
 
 # Global routing stops after ten rounds and hands what overflow is left to
 # the detailed router, which has the real tracks (1,548 overflows in

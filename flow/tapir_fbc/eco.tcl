@@ -6,15 +6,16 @@
 # session of its own. The result is written as the fill stage of the flow
 # variant, whose final report and GDS the flow then makes as usual.
 #
-# rules.mk runs it twice. The first round (flow variant round), on the
-# main route, has every step below but the clock split: the clock moves of
+# rules.mk runs it once, as the round (flow variant round) on the main
+# route, with every step below but the clock split: the clock moves of
 # port_clock.tcl, the clock fixes of clock_fix.tcl (ECO_CLOCK_LOCAL,
 # ECO_PORT_DELAY), input buffers moved to their ports (ECO_INPUT_BUFFERS),
-# the repair with the resets' release timed too (ECO_EXTRA_SDC) and wider
-# margins, and threshold swaps after it (ECO_VT_SWAP); eco_route.tcl then
-# routes only the touched nets. The second round (flow variant round2), on
-# the first one's route, has the same steps with the changed nets
-# estimated (ECO_PARASITICS) and no setup repair (ECO_SETUP_REPAIR=0).
+# the repair with the resets' release timed too (ECO_EXTRA_SDC), wider
+# margins, the changed nets estimated (ECO_PARASITICS) and no setup repair
+# (ECO_SETUP_REPAIR=0), and threshold swaps after it (ECO_VT_SWAP);
+# eco_route.tcl then routes only the touched nets. On run top-18 the round
+# ran without ECO_PARASITICS and with setup repair, and a second round
+# (flow variant round2) on its route with both, at commit f36adae.
 #
 # The round of runs top-14 to top-16 (commit 8942b51, rules.mk) ran it five
 # times:

@@ -83,7 +83,8 @@ orfs_top_route = $(call orfs,tapir_fbc) DESIGN_CONFIG=flow/tapir_fbc/config_rout
 tapir_fbc-cts: tapir_fbc-place-stage
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.cts $(call results,tapir_fbc)/4_cts.odb \
 	  -- $(STAMPS)/tapir_fbc.place flow/tapir_fbc/config_route.mk flow/tapir_fbc/clock_pre.tcl \
-	     flow/tapir_fbc/clock.tcl flow/tapir_fbc/scan_ends.tcl flow/tapir_fbc/trunks.tcl $(TOP_SDCS) \
+	     flow/tapir_fbc/clock.tcl flow/tapir_fbc/leaf_chain.tcl flow/tapir_fbc/port_clock.tcl \
+	     scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/scan_ends.tcl flow/tapir_fbc/trunks.tcl $(TOP_SDCS) \
 	  -- $(orfs_top_route) NUM_CORES=$(TOP_THREADS) do-4_1_cts do-4_cts
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=4_cts
 	@$(MAKE) --no-print-directory tapir_fbc-logic
@@ -114,7 +115,7 @@ logic-compare:
 tapir_fbc-grt: tapir_fbc-cts
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.grt $(call results,tapir_fbc)/5_1_grt.odb \
 	  -- $(STAMPS)/tapir_fbc.cts flow/tapir_fbc/config_route.mk flow/tapir_fbc/global_route.tcl \
-	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl \
+	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/grt_edge.tcl flow/tapir_fbc/edge_cut.tcl \
 	  -- $(orfs_top_route) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=flow/tapir_fbc/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=5_1_grt
 
@@ -126,7 +127,7 @@ TOP_ROUTE_END_ITERATION ?= 15
 
 tapir_fbc-route: tapir_fbc-grt
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.route $(call results,tapir_fbc)/5_route.odb \
-	  -- $(STAMPS)/tapir_fbc.grt \
+	  -- $(STAMPS)/tapir_fbc.grt flow/tapir_fbc/route_edge_after.tcl \
 	  -- $(orfs_top_route) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
 	     do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -139,8 +140,8 @@ tapir_fbc-final: tapir_fbc-route
 	done
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final
 
-# ECO rounds on the routed top. The first is one stage on the main route's
-# extraction (flow variant round, tapir_fbc-eco-round): eco.tcl with
+# The ECO round on the routed top: one stage on the main route's extraction
+# (flow variant round, tapir_fbc-eco-round): eco.tcl with
 # - the clock moves of port_clock.tcl (clock gates, then port registers'
 #   leaves, to tree nets of the right arrival);
 # - a clock buffer of its own for each register whose clock edge is slow,
@@ -148,17 +149,26 @@ tapir_fbc-final: tapir_fbc-route
 #   more than 38.9 ps early (clock_fix.tcl; the limit is 46.9 ps);
 # - input buffers more than 20 um from their ports moved to them where a
 #   setup path from the port has less than 10 ps (port_buffers.tcl);
-# - the repair with 10 ps of setup and 10 ps of hold margin, with the
-#   resets' release timed too (constraints/tapir_fbc.release.sdc);
+# - the repair of slew and hold with 10 ps of hold margin, with the resets'
+#   release timed too (constraints/tapir_fbc.release.sdc), and the nets
+#   that it changes estimated from their placement (ECO_PARASITICS), with
+#   no setup repair (ECO_SETUP_REPAIR=0): see eco.tcl;
 # - threshold swaps on the worst setup paths after the repair;
 # then eco_route.tcl routes only the touched nets, and the nets with a V6
-# via just inside a partition's edge under a V6 blockage there
-# (edge_cut.tcl).
-#
-# The second round (flow variant round2, tapir_fbc-eco-round2) is the same
-# on the first round's route, with estimates for the nets that it changes
-# (ECO_PARASITICS, eco.tcl) and no setup repair (ECO_SETUP_REPAIR=0). Its
-# results are published as 7_eco.*, and sign-off reads them.
+# via within 2.0 um of a partition's east or west edge under a V6 blockage
+# there (edge_cut.tcl), as wide as the main route's edge strips
+# (config_route.mk). Its results are published as 7_eco.*, and sign-off
+# reads them.
+tapir_fbc-eco: tapir_fbc-eco-first
+	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
+	  cp -p $(TOP_ROUND_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
+	done
+	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=round REPORT_STEM=7_eco
+
+# A second round on the first one's route (flow variant round2), with the
+# first round's settings of run top-18 and the changed nets estimated,
+# ran on run top-18 at commit f36adae, when the first round ran without
+# ECO_PARASITICS; it is no part of the flow.
 tapir_fbc-eco-round2:
 	@$(MAKE) --no-print-directory tapir_fbc-eco-round2-repair
 	@$(MAKE) --no-print-directory tapir_fbc-eco-round2-route
@@ -216,17 +226,6 @@ tapir_fbc-eco-first: tapir_fbc-final
 	     constraints/tapir_fbc.release.sdc \
 	  -- $(MAKE) --no-print-directory tapir_fbc-eco-round
 
-tapir_fbc-eco: tapir_fbc-eco-first
-	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco2 $(TOP_ROUND2_RESULTS)/6_final.gds \
-	  -- $(STAMPS)/tapir_fbc.eco $(TOP_ROUND_RESULTS)/6_final.odb flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_load.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/clock_fix.tcl flow/tapir_fbc/port_buffers.tcl flow/tapir_fbc/vt_swap.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
-	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
-	     constraints/tapir_fbc.release.sdc \
-	  -- $(MAKE) --no-print-directory tapir_fbc-eco-round2
-	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
-	  cp -p $(TOP_ROUND2_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
-	done
-	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=round2 REPORT_STEM=7_eco
-
 # A repair part of the ECO round (eco.tcl): flow variant, source results,
 # log stem, eco.tcl's settings. Its result is the repaired database that
 # the next route part routes.
@@ -245,6 +244,7 @@ tapir_fbc-eco-round:
 
 tapir_fbc-eco-round-repair:
 	$(call eco_repair_stage,round,$(ECO_SOURCE),7_round,ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
+	  ECO_PARASITICS=placement ECO_SETUP_REPAIR=0 \
 	  ECO_CLOCK_LOCAL="60 BUFx4_ASAP7_75t_L" ECO_PORT_DELAY="46.9 8 BUFx2_ASAP7_75t_R" ECO_INPUT_BUFFERS="10 20" \
 	  ECO_VT_SWAP="15 100" ECO_SETUP_MARGIN=10 HOLD_SLACK_MARGIN=10)
 
@@ -253,7 +253,7 @@ tapir_fbc-eco-round-repair:
 # to 31, and in run top-18's main route the fifth and sixth both left 56.
 tapir_fbc-eco-round-route: ECO_ROUTE_END_ITERATION = 7
 tapir_fbc-eco-round-route:
-	$(call eco_route_and_finish,round,7_round_route,7_round_final,$(TOP_ROUND_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
+	$(call eco_route_and_finish,round,7_round_route,7_round_final,$(TOP_ROUND_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=2.0)
 
 # The round of runs top-14 to top-16 (commit 8942b51). The parts can be run
 # apart, each from the last one's database.
@@ -348,32 +348,6 @@ tapir_fbc-eco-fix3-repair:
 
 tapir_fbc-eco-fix3-route:
 	$(call eco_route_and_finish,fix3,7_fix3_route,7_fix3_final,$(TOP_FIX3_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
-
-# Trial of edge strips from the global route on (grt_edge.tcl), as the flow
-# variant edge: the clock tree database of the main stages (run top-12's)
-# routed again, globally and in detail, with M7 and V6 closed 1 um inside every partition's east and west
-# edges. It stops after the detailed route, whose report
-# (reports/asap7/tapir_fbc/edge/5_route_drc.rpt) is what it is for; it
-# leaves the main flow's stages and stamps alone.
-TOP_EDGE_RESULTS = $(BUILD)/results/asap7/tapir_fbc/edge
-.PHONY: tapir_fbc-edge-trial tapir_fbc-edge-grt tapir_fbc-edge-route
-tapir_fbc-edge-trial:
-	@$(MAKE) --no-print-directory tapir_fbc-edge-grt
-	@$(MAKE) --no-print-directory tapir_fbc-edge-route
-
-tapir_fbc-edge-grt: $(call results,tapir_fbc)/4_cts.odb
-	@mkdir -p $(TOP_EDGE_RESULTS)
-	@cp -p $(call results,tapir_fbc)/4_cts.odb $(call results,tapir_fbc)/4_cts.sdc $(TOP_EDGE_RESULTS)/
-	@$(orfs_top_route) NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=edge run RUN_SCRIPT=flow/tapir_fbc/global_route.tcl \
-	  RUN_LOG_NAME_STEM=5_1_grt PRE_GLOBAL_ROUTE_TCL=flow/tapir_fbc/grt_edge.tcl EDGE_STRIP_WIDTH=1.0 \
-	  > $(BUILD)/tapir_fbc/edge_grt.log 2>&1 || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/edge_grt.log; exit 1; }
-	@grep -h "FLW-0925\|GRT-0096\|overflow" $(BUILD)/tapir_fbc/edge_grt.log | tail -3
-
-tapir_fbc-edge-route:
-	@$(orfs_top_route) NUM_CORES=$(TOP_ROUTE_THREADS) FLOW_VARIANT=edge DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_END_ITERATION) \
-	  POST_DETAIL_ROUTE_TCL=flow/tapir_fbc/route_edge_after.tcl do-5_2_route \
-	  > $(BUILD)/tapir_fbc/edge_route.log 2>&1 || { grep -h "ERROR\|Error" $(BUILD)/tapir_fbc/edge_route.log; exit 1; }
-	@grep -h "FLW-0922\|Number of violations\|DRT-0199" $(BUILD)/tapir_fbc/edge_route.log | tail -3
 
 
 # Loops in a saved database's clock tree (port_clock_loops): fails on any.

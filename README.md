@@ -101,8 +101,7 @@ Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its che
 | `make fbc_dec-place` | The partition through placement; later stages are `fbc_dec-cts`, `fbc_dec-route`, `fbc_dec-final` |
 | `make fbc_dec-eco fbc_dec-views` | The two ECO rounds on the routed partition, then its views (one corner a session) and GDS for the top |
 | `make tapir_fbc-place` | The top level through placement, with the partition's views; later stages are `tapir_fbc-cts`, `tapir_fbc-grt`, `tapir_fbc-route`, `tapir_fbc-final` |
-| `make tapir_fbc-eco` | The ECO rounds on the routed top. The first (`tapir_fbc-eco-first`, flow variant round) moves clock gates and leaves, adds clock and delay buffers (`flow/tapir_fbc/clock_fix.tcl`), moves input buffers to their ports, repairs and swaps thresholds, then routes only the touched nets, the scan pins' nets near them and the nets with a V6 via just inside a partition's edge, under a V6 blockage there. The second (`tapir_fbc-eco-round2`, flow variant round2) does the same on the first one's route, with the nets that it changes estimated from their placement and no setup repair, and its result is published as 7_eco.*, which sign-off reads. Each round's parts (`-repair`, `-route`) can be run alone. The longer round of runs top-14 to top-16 (`tapir_fbc-eco-stage`) stays in rules.mk and ran at commit 8942b51 |
-| `make tapir_fbc-edge-trial` | Routes run top-12's clock tree again, globally and in detail, with M7 and V6 closed 1 um inside the partitions' east and west edges, as the flow variant `edge`; leaves the main stages alone |
+| `make tapir_fbc-eco` | The ECO round on the routed top (`tapir_fbc-eco-first`, flow variant round): it moves clock gates and leaves, adds clock and delay buffers (`flow/tapir_fbc/clock_fix.tcl`), moves input buffers to their ports, repairs slew and hold with the nets that it changes estimated from their placement and no setup repair, swaps thresholds, then routes only the touched nets, the scan pins' nets near them and the nets with a V6 via within 2.0 um of a partition's east or west edge, under a V6 blockage there; its result is published as 7_eco.*, which sign-off reads. Its parts (`tapir_fbc-eco-round-repair`, `-route`) can be run alone. A second round on the first one's route (`tapir_fbc-eco-round2`) ran on run top-18 at commit f36adae; the longer round of runs top-14 to top-16 (`tapir_fbc-eco-stage`) ran at commit 8942b51; both stay in rules.mk outside the flow. The edge trial (`tapir_fbc-edge-trial`, M7 and V6 closed 1 um inside the partitions' east and west edges) ran at commit f480a68; the main route now closes them 2.0 um inside (`flow/tapir_fbc/config_route.mk`) |
 | `make tapir_fbc-clock-loops` | Fails on a loop in the clock tree of `CLOCK_LOOPS_ODB` (the top's 7_eco.odb by default) |
 | `make handoff` | Revision A's hand-off in build/handoff/A: the top's GDS, netlist, DEF and extraction from 7_eco, its timing views at three corners and LEF abstract (`tapir_fbc-views`, one corner a session), the constraints by mode, the partition's GDS, abstract, views, netlist and extraction, the top's pin list (`scripts/flow/pin_list.py`), `make signoff`'s timing and IR reports, and a SHA-256 manifest; `make handoff-files` gathers from what is built |
 | `make check-pin-list-bad` | The pin list on a DEF with a pin off every edge, which must fail |
