@@ -223,7 +223,7 @@ tapir_fbc-eco-first: tapir_fbc-final
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_ROUND_RESULTS)/6_final.gds \
 	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_load.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/clock_fix.tcl flow/tapir_fbc/port_buffers.tcl flow/tapir_fbc/eco_swap.tcl flow/tapir_fbc/vt_swap.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
 	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
-	     constraints/tapir_fbc.release.sdc \
+	     constraints/tapir_fbc.release.sdc flow/tapir_fbc/rules.mk \
 	  -- $(MAKE) --no-print-directory tapir_fbc-eco-round
 
 # A repair part of the ECO round (eco.tcl): flow variant, source results,
