@@ -306,3 +306,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 39 router violations
      - 47,856 cells after the ECO round, 72% utilization
      - tapir_fbc_18_port_groups.rst
+   * - top-19
+     - tapir_fbc
+     - the whole build again from an empty folder (partition: ``SIGNOFF PASS fbc_dec``, run dec-10's figures), with late register leaves on repeater chains of their own in the tree stage, M7 and V6 closed 2.0 um inside the partitions' east and west edges in the route, and one ECO round (commit 1b06ee1): routed to GDS (20 router violations); sign-off's checks (``--only``) on the route, build/signoff/t19_route: setup −36.7 ps, hold −65.4 ps (358), slew on 375 pins, port register skew 87.2 ps (``u_write.axi_bready``; the link slices no longer among the worst), 1 LVS short joining VDD and VSS through two edge nets; the ECO round crashed in ``est::estimate_parasitic_net``
+     - −36.7 (sign-off, route before the ECO round)
+     - −193.3 (11 endpoints)
+     - −65.4 (FF, 358 endpoints)
+     - 302
+     - 20 router violations
+     - 43,499 cells routed, 72% utilization
+     - tapir_fbc_19_leaf_chains.rst
