@@ -210,7 +210,13 @@ alone (``eco_load``, the incremental global route started,
 ``clknet_leaf_38_clk_core_regs``, with nothing edited, so the crash
 belongs to that call on some nets of this database, not to the moves. On
 run top-18's second round the same call served on the nets that that
-round's moves changed. It is not yet known which nets crash it.
+round's moves changed. Two more sessions, each estimating the nets named
+in turn: ``clknet_leaf_38_clk_core_regs`` first crashed at once, and
+``clknet_leaf_1_clk_core`` passed where ``clknet_leaf_0_clk_core_regs``
+then crashed. The two that crash both carry an ``INVx4_ASAP7_75t_SL``
+among their loads (97 of the route's 272 leaf nets do), and the three
+that passed carry none. That is a lead, not a cause: the call's source
+was not read, and no workaround has been tried.
 
 Sign-off on the route, before the ECO round
 -------------------------------------------

@@ -70,7 +70,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. Run top-19's ECO round (`make tapir_fbc-eco`) crashes in `est::estimate_parasitic_net` when it estimates the nets that its clock moves change; a session on the route alone crashes the same way on `clknet_leaf_38_clk_core_regs`, with nothing edited, and which nets crash it is not yet known. So its route stands unrepaired, with the misses of the rows above (build/signoff/t19_route): setup −36.7 ps, hold −65.4 ps at FF on 358 endpoints, slew on 375 pins, removal in shift, port register skew 87.2 ps on `u_write.axi_bready` and the W slice, clock slew 74.6 ps at TT on one `cfg_` stage, and the router's 20 shorts at the centre channel's edges, where `net2583`, `net3792` and `net5952` come up from M2 to M6 inside the partitions' obstruction and lie on their supply straps; sign-off's LVS traces them as one short joining VDD and VSS. The 2.0 um edge strips kept V6 vias out of the 2.0 um next to the edges, where run top-18's VSS short lay, and the router dropped these three nets through V6 just beyond them, 2.1 to 3.0 um inside. Not run on run top-19: the deck, the RTL match, crossings, the gate simulation, the IR stand-in, the scan shift simulation, flat timing and a whole sign-off run; `record` still holds run top-15's figures. The leaf chains' code repeats 17 lines of `port_clock_balance` (`duplicates`), left so that the tree stage's inputs, and the route built on them, stay as they ran. From the old RTL's layout, still to judge on the new one: the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, read no miss into the copies and flat timing read −27.4 ps into `u_dec7` (run top-16), and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view. `make signoff` end to end from a clean checkout: run top-19 rebuilt the partition to its sign-off and the top to its route from an empty build folder; the ECO round and the top's sign-off from it have not run so. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
+Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. Run top-19's ECO round (`make tapir_fbc-eco`) crashes in `est::estimate_parasitic_net` when it estimates the nets that its clock moves change; a session on the route alone crashes the same way on `clknet_leaf_38_clk_core_regs`, with nothing edited, and in the trials only leaf nets with an inverter among their loads crashed it (two of two, against three nets without one that passed); the cause is not yet known. So its route stands unrepaired, with the misses of the rows above (build/signoff/t19_route): setup −36.7 ps, hold −65.4 ps at FF on 358 endpoints, slew on 375 pins, removal in shift, port register skew 87.2 ps on `u_write.axi_bready` and the W slice, clock slew 74.6 ps at TT on one `cfg_` stage, and the router's 20 shorts at the centre channel's edges, where `net2583`, `net3792` and `net5952` come up from M2 to M6 inside the partitions' obstruction and lie on their supply straps; sign-off's LVS traces them as one short joining VDD and VSS. The 2.0 um edge strips kept V6 vias out of the 2.0 um next to the edges, where run top-18's VSS short lay, and the router dropped these three nets through V6 just beyond them, 2.1 to 3.0 um inside. Not run on run top-19: the deck, the RTL match, crossings, the gate simulation, the IR stand-in, the scan shift simulation, flat timing and a whole sign-off run; `record` still holds run top-15's figures. The leaf chains' code repeats 17 lines of `port_clock_balance` (`duplicates`), left so that the tree stage's inputs, and the route built on them, stay as they ran. From the old RTL's layout, still to judge on the new one: the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, read no miss into the copies and flat timing read −27.4 ps into `u_dec7` (run top-16), and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view. `make signoff` end to end from a clean checkout: run top-19 rebuilt the partition to its sign-off and the top to its route from an empty build folder; the ECO round and the top's sign-off from it have not run so. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
 
 ## Layout of the repository
 
