@@ -89,18 +89,41 @@ set eco_parasitics [env_var_exists_and_non_empty ECO_PARASITICS]
 if {$eco_parasitics} {
   est::set_parasitics_src $::env(ECO_PARASITICS)
 }
+# est::estimate_parasitic_net crashed (SIGSEGV in computeAverageCutResistance)
+# on run top-19's route on clock leaf nets with an inverter among their
+# loads, with nothing edited, and served on three nets without one
+# (runs/tapir_fbc_19_leaf_chains.rst). Such a net is left unestimated and
+# named (FLW-0959), and the timer sees it without its wire unless a later
+# step of the repair estimates it again.
 proc eco_estimate {nets} {
   if {!$::eco_parasitics} {
     return
   }
+  set skipped {}
   foreach net $nets {
     if {$net eq "NULL"} {
+      continue
+    }
+    set inverted 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        if {[regexp {^(INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+          set inverted 1
+          break
+        }
+      }
+    }
+    if {$inverted} {
+      lappend skipped [$net getName]
       continue
     }
     set timer_net [get_nets -quiet [$net getName]]
     if {$timer_net ne ""} {
       est::estimate_parasitic_net $timer_net
     }
+  }
+  if {[llength $skipped]} {
+    utl::warn FLW 959 "[llength $skipped] changed nets with an inverter load left unestimated: [join $skipped {, }]"
   }
 }
 proc eco_repair_timing {args} {
