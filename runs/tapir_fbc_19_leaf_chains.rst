@@ -216,7 +216,38 @@ in turn: ``clknet_leaf_38_clk_core_regs`` first crashed at once, and
 then crashed. The two that crash both carry an ``INVx4_ASAP7_75t_SL``
 among their loads (97 of the route's 272 leaf nets do), and the three
 that passed carry none. That is a lead, not a cause: the call's source
-was not read, and no workaround has been tried.
+was not read.
+
+``eco.tcl`` now leaves a changed net with an inverter among its loads
+unestimated and names it (``FLW-0959``; commit c46337f). The round's
+repair then ran to its end (``make TOP_PARTITION=
+tapir_fbc-eco-round-repair``, 18:49 to 18:53, ``7_round.log``), reading
+−36.67 ps and −65.36 ps on loading, the flow's figures on the route:
+
+- clock moves: 6 gates (among them ``g_cfg[2]``'s answer gate, 64.5 ps
+  late on its registers, and the register block's response gate) and 15
+  leaves; 3 gates and 20 leaves had no net of the right arrival within
+  reach, among them ``g_link[7]``'s main clock leaves, 35.8 to 42.3 ps
+  late; one changed net left unestimated,
+  ``clknet_4_13_0_g_link[6].u_slice.main_clock``;
+- one register clock buffer (``g_cfg[6].u_cfg_slice.reset_n``, 78.7 ps
+  at the slow corner), 26 delay buffers on early port registers of
+  ``g_link[7]``; five port registers late beyond a delay buffer's reach
+  (``FLW-0936``): ``u_write.axi_bready`` 88.7 ps, the valid flops of
+  ``g_link[0]`` and ``g_link[1]`` 50.6 to 51.4 ps;
+- ``axi_wready``'s input buffer moved 158.8 um to its port;
+- the repair: 978 buffers on 633 nets and 58 resizes for 666 slew and 11
+  capacitance violations, 1,029 hold buffers on 1,266 endpoints; the
+  estimate then read −34.78 ps and +10.01 ps;
+- threshold swaps: 31 cells on the worst paths of 13 endpoints; after
+  them −34.78 ps and +5.44 ps.
+
+Its route (``tapir_fbc-eco-round-route``, twelve threads) started at
+18:53 with 4,502 touched nets and 8,497 scan-pin nets within 3 um of the
+touched cells (``FLW-0994``, ``FLW-0917``), and no net with a V6 via in
+the 2.0 um edge blockage (``FLW-0918``). It had not ended when this record
+was written; the round's stamp is not written, so ``make tapir_fbc-eco``
+runs the repair and the route again.
 
 Sign-off on the route, before the ECO round
 -------------------------------------------
@@ -284,5 +315,5 @@ Not run
 
 On run top-19's route: the deck, the routing check's antenna items, the
 RTL match, crossings, the gate simulation, the IR stand-in, the scan
-shift simulation, flat timing, and a whole sign-off run. The ECO round's
-repair, route and sign-off.
+shift simulation, flat timing, and a whole sign-off run. Sign-off on the
+ECO round's result.

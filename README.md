@@ -6,7 +6,7 @@ Tapir-FBC is the lossless framebuffer compression codec of a mobile application 
 
 The routed top level on the RTL of commit 5da1df6, before its ECO round (run top-19, build/flow, `6_final.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 20 violations are too small to show; they lie at three places near y = 290 um on the centre channel's edges, at `u_dec1`'s east edge and `u_dec0`'s west edge. The top's clock nets are routed at the default width and spacing, without the clock tree's double-spacing rule, in the main route and in every ECO route (`grt_layers.tcl`). With overflow left, the global router drops the rule from one congested clock net at a time and starts its rounds again, and with 191 nets carrying it, build/t6 had run four sets of ten rounds after an hour. No check computes crosstalk on these nets.
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit 5da1df6, where the register port, the register block and the `cfg_` chain's stages take their resets through a flop of their own clock, so that an asynchronously asserted reset never reaches a crossing between edges (Tapir-FBC specification, Resets; `scripts/resets/run`). The partition's RTL is unchanged by it. Run top-18's layouts were lost with the machine that held its build folder, and every level was built again from an empty one as run top-19 (runs/tapir_fbc_19_leaf_chains.rst). The partition, routed to GDS and through two ECO rounds, passes its whole sign-off again: `SIGNOFF PASS fbc_dec`, with run dec-10's figures in runs/signoff.csv (build/signoff/fbc_dec), an estimate, since the SRAMs in it have a typical-only view. The top is routed to GDS with three changes to its flow: the tree stage feeds each late register leaf through a repeater chain of its own (`leaf_chain.tcl`), the route closes M7 and V6 2.0 um inside the partitions' east and west edges, and the ECO round is one round that estimates the nets it changes. The detailed route left 20 violations, all at three places on the partitions' edges. Sign-off's checks on that route, before any ECO round (`--only`, no verdict, build/signoff/t19_route): structure, equivalence, parasitics, corners and power pass; setup misses by 36.7 ps at SS on 11 endpoints, hold by 65.4 ps at FF on 358, slew on 375 pins; port register skew reads 87.2 ps on `u_write.axi_bready`, where the link slices, 129.5 ps late on run top-18, no longer count among the worst; LVS traces one short, which joins VDD and VSS through two nets that the router left on M6 over the partitions' supply straps at their edges. The ECO round, which would repair them, stopped on a crash in `est::estimate_parasitic_net` before its repair. Every miss is on the pending list. On the old RTL (commit ac8d381) the top was routed to GDS and through a longer ECO round (runs top-14 to top-16), and its last whole sign-off with the deck gave `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v); run top-18's whole sign-off on the new RTL gave `SIGNOFF FAIL tapir_fbc` with 23 checks passing, the deck among them, and `record` failing (build/signoff/t18_whole).
+The design is **not signed off**. RTL freeze is declared at the RTL of commit 5da1df6, where the register port, the register block and the `cfg_` chain's stages take their resets through a flop of their own clock, so that an asynchronously asserted reset never reaches a crossing between edges (Tapir-FBC specification, Resets; `scripts/resets/run`). The partition's RTL is unchanged by it. Run top-18's layouts were lost with the machine that held its build folder, and every level was built again from an empty one as run top-19 (runs/tapir_fbc_19_leaf_chains.rst). The partition, routed to GDS and through two ECO rounds, passes its whole sign-off again: `SIGNOFF PASS fbc_dec`, with run dec-10's figures in runs/signoff.csv (build/signoff/fbc_dec), an estimate, since the SRAMs in it have a typical-only view. The top is routed to GDS with three changes to its flow: the tree stage feeds each late register leaf through a repeater chain of its own (`leaf_chain.tcl`), the route closes M7 and V6 2.0 um inside the partitions' east and west edges, and the ECO round is one round that estimates the nets it changes. The detailed route left 20 violations, all at three places on the partitions' edges. Sign-off's checks on that route, before any ECO round (`--only`, no verdict, build/signoff/t19_route): structure, equivalence, parasitics, corners and power pass; setup misses by 36.7 ps at SS on 11 endpoints, hold by 65.4 ps at FF on 358, slew on 375 pins; port register skew reads 87.2 ps on `u_write.axi_bready`, where the link slices, 129.5 ps late on run top-18, no longer count among the worst; LVS traces one short, which joins VDD and VSS through two nets that the router left on M6 over the partitions' supply straps at their edges. The ECO round, which would repair them, stopped on a crash in `est::estimate_parasitic_net` before its repair; with such nets left unestimated, its repair has run and its route has not been judged. Every miss is on the pending list. On the old RTL (commit ac8d381) the top was routed to GDS and through a longer ECO round (runs top-14 to top-16), and its last whole sign-off with the deck gave `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v); run top-18's whole sign-off on the new RTL gave `SIGNOFF FAIL tapir_fbc` with 23 checks passing, the deck among them, and `record` failing (build/signoff/t18_whole).
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. Run top-19's ECO round (`make tapir_fbc-eco`) crashes in `est::estimate_parasitic_net` when it estimates the nets that its clock moves change; a session on the route alone crashes the same way on `clknet_leaf_38_clk_core_regs`, with nothing edited, and in the trials only leaf nets with an inverter among their loads crashed it (two of two, against three nets without one that passed); the cause is not yet known. So its route stands unrepaired, with the misses of the rows above (build/signoff/t19_route): setup −36.7 ps, hold −65.4 ps at FF on 358 endpoints, slew on 375 pins, removal in shift, port register skew 87.2 ps on `u_write.axi_bready` and the W slice, clock slew 74.6 ps at TT on one `cfg_` stage, and the router's 20 shorts at the centre channel's edges, where `net2583`, `net3792` and `net5952` come up from M2 to M6 inside the partitions' obstruction and lie on their supply straps; sign-off's LVS traces them as one short joining VDD and VSS. The 2.0 um edge strips kept V6 vias out of the 2.0 um next to the edges, where run top-18's VSS short lay, and the router dropped these three nets through V6 just beyond them, 2.1 to 3.0 um inside. Not run on run top-19: the deck, the RTL match, crossings, the gate simulation, the IR stand-in, the scan shift simulation, flat timing and a whole sign-off run; `record` still holds run top-15's figures. The leaf chains' code repeats 17 lines of `port_clock_balance` (`duplicates`), left so that the tree stage's inputs, and the route built on them, stay as they ran. From the old RTL's layout, still to judge on the new one: the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, read no miss into the copies and flat timing read −27.4 ps into `u_dec7` (run top-16), and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view. `make signoff` end to end from a clean checkout: run top-19 rebuilt the partition to its sign-off and the top to its route from an empty build folder; the ECO round and the top's sign-off from it have not run so. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
+Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. Run top-19's ECO round (`make tapir_fbc-eco`) crashed in `est::estimate_parasitic_net` when it estimated the nets that its clock moves change; a session on the route alone crashed the same way on `clknet_leaf_38_clk_core_regs`, with nothing edited, and in the trials only leaf nets with an inverter among their loads crashed it (two of two, against three nets without one that passed); the cause is not known. The round now leaves such a net unestimated and names it (`FLW-0959`, one net on run top-19), and its repair ran to its end, reading setup −34.8 ps and hold +5.4 ps on its estimate; its route has not been judged. Until it is, the route stands with the misses of the rows above (build/signoff/t19_route): setup −36.7 ps, hold −65.4 ps at FF on 358 endpoints, slew on 375 pins, removal in shift, port register skew 87.2 ps on `u_write.axi_bready` and the W slice, clock slew 74.6 ps at TT on one `cfg_` stage, and the router's 20 shorts at the centre channel's edges, where `net2583`, `net3792` and `net5952` come up from M2 to M6 inside the partitions' obstruction and lie on their supply straps; sign-off's LVS traces them as one short joining VDD and VSS. The 2.0 um edge strips kept V6 vias out of the 2.0 um next to the edges, where run top-18's VSS short lay, and the router dropped these three nets through V6 just beyond them, 2.1 to 3.0 um inside. Not run on run top-19: the deck, the RTL match, crossings, the gate simulation, the IR stand-in, the scan shift simulation, flat timing and a whole sign-off run; `record` still holds run top-15's figures. The leaf chains' code repeats 17 lines of `port_clock_balance` (`duplicates`), left so that the tree stage's inputs, and the route built on them, stay as they ran. From the old RTL's layout, still to judge on the new one: the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, read no miss into the copies and flat timing read −27.4 ps into `u_dec7` (run top-16), and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view. `make signoff` end to end from a clean checkout: run top-19 rebuilt the partition to its sign-off and the top to its route from an empty build folder; the ECO round and the top's sign-off from it have not run so. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
 
 ## Layout of the repository
 
