@@ -155,9 +155,11 @@ tapir_fbc-final: tapir_fbc-route
 #   no setup repair (ECO_SETUP_REPAIR=0): see eco.tcl;
 # - threshold swaps on the worst setup paths after the repair;
 # then eco_route.tcl routes only the touched nets, and the nets with a V6
-# via within 2.0 um of a partition's east or west edge under a V6 blockage
-# there (edge_cut.tcl), as wide as the main route's edge strips
-# (config_route.mk). Its results are published as 7_eco.*, and sign-off
+# via within 3.5 um of a partition's east or west edge under a V6 blockage
+# there (edge_cut.tcl). The main route's edge strips are 2.0 um wide
+# (config_route.mk); in run top-19 it left three nets dropped through V6
+# onto the partitions' M6 supply straps 2.1 to 3.0 um inside the edges,
+# which the wider cut takes up. Its results are published as 7_eco.*, and sign-off
 # reads them.
 tapir_fbc-eco: tapir_fbc-eco-first
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
@@ -253,7 +255,7 @@ tapir_fbc-eco-round-repair:
 # to 31, and in run top-18's main route the fifth and sixth both left 56.
 tapir_fbc-eco-round-route: ECO_ROUTE_END_ITERATION = 7
 tapir_fbc-eco-round-route:
-	$(call eco_route_and_finish,round,7_round_route,7_round_final,$(TOP_ROUND_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=2.0)
+	$(call eco_route_and_finish,round,7_round_route,7_round_final,$(TOP_ROUND_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=3.5)
 
 # The round of runs top-14 to top-16 (commit 8942b51). The parts can be run
 # apart, each from the last one's database.
