@@ -95,10 +95,24 @@ proc eco_clock_locals {register_limit buffer_cell} {
 # right arrival near them. eco_port_delay gives every port register that
 # is more than limit - margin (ps) early at a scene a buffer of buffer_cell
 # in front of its clock pin, beside it, and adds buffers to that chain, up
-# to four, while it is still that early at any scene (FLW-0935). A late
-# register cannot be helped so and is reported (FLW-0936). The new nets are
-# short, so their missing extraction leaves the timer's latency about right.
-# Returns the number of buffers.
+# to four, while it is still that early at any scene (FLW-0935). The new
+# nets are short, so their missing extraction leaves the timer's latency
+# about right.
+#
+# A late register cannot be helped by a delay buffer. On run top-19's route
+# u_write.axi_bready was 88.7 ps late at SS, on clknet_leaf_7_clk_core_regs
+# (its buffer's output at 780.0 ps, its input net clknet_2_3_1_clk_core_regs
+# at 687.1 ps, against a mean of 693.7 ps), and the leaf's 17 other
+# registers are no port registers. So a port register more than
+# limit - margin late at any scene, whose clock pin hangs on a leaf driven
+# by a buffer, has its clock pin moved up to that buffer's input net
+# (FLW-0938), and a register that is then too early gets the delay buffers
+# above. One that is still late, or whose leaf has no buffer, is reported
+# (FLW-0936). The two nets keep their extraction, in which the moved pin
+# has no node, so the timer reads the pin at the net's driver: a probe on
+# run top-19's route that estimated them (est::estimate_parasitic_net)
+# crashed as on the leaves with flops (eco.tcl). Returns the number of
+# buffers.
 proc eco_port_delay {limit margin buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -132,13 +146,46 @@ proc eco_port_delay {limit margin buffer_cell} {
   }
   set added 0
   set early {}
+  set late {}
   dict for {name scenes} $offsets {
     set worst_early [tcl::mathfunc::min {*}[dict values $scenes]]
     set worst_late [tcl::mathfunc::max {*}[dict values $scenes]]
     if {$worst_early < -$bound} {
       lappend early $name
     } elseif {$worst_late > $bound} {
-      utl::warn FLW 936 [format "Port register %s is %.1f ps late; a delay buffer cannot help it." $name $worst_late]
+      lappend late $name $worst_late
+    }
+  }
+
+  # Late registers up to their leaf buffer's input net
+  foreach {name worst_late} $late {
+    set inst [$block findInst $name]
+    set clk [$inst findITerm CLK]
+    set leaf [$clk getNet]
+    set driver [$leaf getFirstOutput]
+    set input NULL
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      utl::warn FLW 936 [format "Port register %s is %.1f ps late, and its leaf %s has no buffer to pass." \
+        $name $worst_late [$leaf getName]]
+      continue
+    }
+    set parent [$input getNet]
+    $clk disconnect
+    $clk connect $parent
+    sta::worst_slack_cmd max
+    set now {}
+    foreach scene {slow fast} {
+      lappend now [expr {[port_clock_arrival [port_clock_pin $clk] $scene] - [dict get $means $scene]}]
+    }
+    utl::info FLW 938 [format "Port register %s, %.1f ps late, from %s to %s: now %+.1f ps at SS and %+.1f ps at FF." \
+      $name $worst_late [$leaf getName] [$parent getName] {*}$now]
+    if {[tcl::mathfunc::max {*}$now] > $bound} {
+      utl::warn FLW 936 [format "Port register %s is still %.1f ps late." $name [tcl::mathfunc::max {*}$now]]
+    } elseif {[tcl::mathfunc::min {*}$now] < -$bound} {
+      lappend early $name
     }
   }
   foreach name $early {
