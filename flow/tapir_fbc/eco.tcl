@@ -265,8 +265,56 @@ if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
 # on run top-18's 7_eco with the placement source, the setup repair took
 # the estimate's worst slack from -65.0 to -79.0 ps (axi_wready into the W
 # slice's gate enable) and ended there.
+# ECO_KEEP_LAYER (a routing layer) keeps repair_design off every net with a
+# wire on that layer or above: those nets are set dont_touch for it, and
+# free again after it. In run top-19's round at commit c0637b9 it split 633
+# nets; on two return trunks it put a BUFx16f (wire12240, wire12241) beside
+# the driver of the wire over the east column, the route took the new nets
+# down the centre channel on M2 to M4 (net12240: 10 M7 segments, against
+# 15 on the net it replaced), and the flow's report on the result read
+# setup -360.7 ps into u_dec6's rt_data[253] through 352.6 ps of wire
+# (7_eco_timing.rpt), where the route before the round read -36.7 ps.
+# Run top-18's round had done the same with a BUFx2 (wire12396).
+proc eco_nets_on_layer {layer_name} {
+  set block [ord::get_db_block]
+  set level [[[$block getDataBase] getTech] findLayer $layer_name]
+  if {$level eq "NULL" || [$level getType] ne "ROUTING"} {
+    utl::error FLW 916 "ECO_KEEP_LAYER $layer_name is no routing layer."
+  }
+  set level [$level getRoutingLevel]
+  set names {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != 12} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $level} {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  return $names
+}
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  set kept {}
+  if {[env_var_exists_and_non_empty ECO_KEEP_LAYER]} {
+    set names [eco_nets_on_layer $::env(ECO_KEEP_LAYER)]
+    set kept [get_nets -quiet $names]
+    if {[llength $kept] != [llength $names]} {
+      utl::error FLW 916 "[llength $names] nets with a wire on $::env(ECO_KEEP_LAYER), [llength $kept] of them found by the timer."
+    }
+    set_dont_touch $kept
+    utl::info FLW 915 "[llength $kept] signal nets with a wire on $::env(ECO_KEEP_LAYER) or above kept from repair_design."
+  }
   repair_design_helper
+  if {[llength $kept]} {
+    unset_dont_touch $kept
+  }
   if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
     eco_repair_timing -setup -setup_margin $setup_margin -verbose
   }

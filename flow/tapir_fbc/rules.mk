@@ -152,14 +152,17 @@ tapir_fbc-final: tapir_fbc-route
 # - the repair of slew and hold with 10 ps of hold margin, with the resets'
 #   release timed too (constraints/tapir_fbc.release.sdc), and the nets
 #   that it changes estimated from their placement (ECO_PARASITICS), with
-#   no setup repair (ECO_SETUP_REPAIR=0): see eco.tcl;
+#   no setup repair (ECO_SETUP_REPAIR=0), and the slew repair kept off the
+#   nets with a wire on M7, the trunks over the partitions (ECO_KEEP_LAYER):
+#   see eco.tcl;
 # - threshold swaps on the worst setup paths after the repair;
 # then eco_route.tcl routes only the touched nets, and the nets with a V6
-# via within 3.5 um of a partition's east or west edge under a V6 blockage
-# there (edge_cut.tcl). The main route's edge strips are 2.0 um wide
-# (config_route.mk); in run top-19 it left three nets dropped through V6
-# onto the partitions' M6 supply straps 2.1 to 3.0 um inside the edges,
-# which the wider cut takes up. Its results are published as 7_eco.*, and sign-off
+# via within 2.0 um of a partition's east or west edge under a V6 blockage
+# there (edge_cut.tcl), as wide as the main route's edge strips
+# (config_route.mk). A cut of 3.5 um (commit c0637b9) took the wires off
+# the three nets that run top-19's main route had dropped through V6 onto
+# the partitions' M6 straps 2.1 to 3.0 um inside the edges, and the round's
+# route put all three back there, with their V6 vias on the blockage. Its results are published as 7_eco.*, and sign-off
 # reads them.
 tapir_fbc-eco: tapir_fbc-eco-first
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
@@ -246,7 +249,7 @@ tapir_fbc-eco-round:
 
 tapir_fbc-eco-round-repair:
 	$(call eco_repair_stage,round,$(ECO_SOURCE),7_round,ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
-	  ECO_PARASITICS=placement ECO_SETUP_REPAIR=0 \
+	  ECO_PARASITICS=placement ECO_SETUP_REPAIR=0 ECO_KEEP_LAYER=M7 \
 	  ECO_CLOCK_LOCAL="60 BUFx4_ASAP7_75t_L" ECO_PORT_DELAY="46.9 8 BUFx2_ASAP7_75t_R" ECO_INPUT_BUFFERS="10 20" \
 	  ECO_VT_SWAP="15 100" ECO_SETUP_MARGIN=10 HOLD_SLACK_MARGIN=10)
 
@@ -255,7 +258,7 @@ tapir_fbc-eco-round-repair:
 # to 31, and in run top-18's main route the fifth and sixth both left 56.
 tapir_fbc-eco-round-route: ECO_ROUTE_END_ITERATION = 7
 tapir_fbc-eco-round-route:
-	$(call eco_route_and_finish,round,7_round_route,7_round_final,$(TOP_ROUND_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=3.5)
+	$(call eco_route_and_finish,round,7_round_route,7_round_final,$(TOP_ROUND_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=2.0)
 
 # The round of runs top-14 to top-16 (commit 8942b51). The parts can be run
 # apart, each from the last one's database.
