@@ -282,7 +282,7 @@ proc eco_nets_on_layer {layer_name} {
     utl::error FLW 916 "ECO_KEEP_LAYER $layer_name is no routing layer."
   }
   set level [$level getRoutingLevel]
-  set names {}
+  set nets {}
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
@@ -293,27 +293,27 @@ proc eco_nets_on_layer {layer_name} {
     while {[set op [$decoder next]] != 12} {
       set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $level} {
-        lappend names [$net getName]
+        lappend nets $net
         break
       }
     }
   }
-  return $names
+  return $nets
 }
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   set kept {}
   if {[env_var_exists_and_non_empty ECO_KEEP_LAYER]} {
-    set names [eco_nets_on_layer $::env(ECO_KEEP_LAYER)]
-    set kept [get_nets -quiet $names]
-    if {[llength $kept] != [llength $names]} {
-      utl::error FLW 916 "[llength $names] nets with a wire on $::env(ECO_KEEP_LAYER), [llength $kept] of them found by the timer."
+    # The database's flag, which set_dont_touch sets: by name, the timer
+    # found 2,848 of run top-19's 3,138 such nets
+    set kept [eco_nets_on_layer $::env(ECO_KEEP_LAYER)]
+    foreach net $kept {
+      $net setDoNotTouch 1
     }
-    set_dont_touch $kept
     utl::info FLW 915 "[llength $kept] signal nets with a wire on $::env(ECO_KEEP_LAYER) or above kept from repair_design."
   }
   repair_design_helper
-  if {[llength $kept]} {
-    unset_dont_touch $kept
+  foreach net $kept {
+    $net setDoNotTouch 0
   }
   if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
     eco_repair_timing -setup -setup_margin $setup_margin -verbose
