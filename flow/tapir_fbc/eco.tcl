@@ -90,11 +90,13 @@ if {$eco_parasitics} {
   est::set_parasitics_src $::env(ECO_PARASITICS)
 }
 # est::estimate_parasitic_net crashed (SIGSEGV in computeAverageCutResistance)
-# on run top-19's route on clock leaf nets with an inverter among their
-# loads, with nothing edited, and served on three nets without one
-# (runs/tapir_fbc_19_leaf_chains.rst). Such a net is left unestimated and
-# named (FLW-0959), and the timer sees it without its wire unless a later
-# step of the repair estimates it again.
+# on run top-19's route on two clock leaf nets, with nothing edited, and on
+# a repeater net once a register's clock pin was moved onto it; it served
+# on three nets with only buffer and clock gate pins
+# (runs/tapir_fbc_19_leaf_chains.rst). Every net that crashed it carries a
+# register's clock pin, and the two leaves an inverter as well. A net with
+# either is left unestimated and named (FLW-0959), and the timer sees it
+# without its wire unless a later step of the repair estimates it again.
 proc eco_estimate {nets} {
   if {!$::eco_parasitics} {
     return
@@ -104,16 +106,18 @@ proc eco_estimate {nets} {
     if {$net eq "NULL"} {
       continue
     }
-    set inverted 0
+    set risky 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-        if {[regexp {^(INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-          set inverted 1
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(INV|CKINV)} $master]
+            || ([regexp {^(SDF|DFF|DHL|DLL)} $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+          set risky 1
           break
         }
       }
     }
-    if {$inverted} {
+    if {$risky} {
       lappend skipped [$net getName]
       continue
     }
@@ -123,7 +127,7 @@ proc eco_estimate {nets} {
     }
   }
   if {[llength $skipped]} {
-    utl::warn FLW 959 "[llength $skipped] changed nets with an inverter load left unestimated: [join $skipped {, }]"
+    utl::warn FLW 959 "[llength $skipped] changed nets with a register clock pin or an inverter load left unestimated: [join $skipped {, }]"
   }
 }
 proc eco_repair_timing {args} {
