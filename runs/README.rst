@@ -308,11 +308,11 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - tapir_fbc_18_port_groups.rst
    * - top-19
      - tapir_fbc
-     - the whole build again from an empty folder (partition: ``SIGNOFF PASS fbc_dec``, run dec-10's figures), with late register leaves on repeater chains of their own in the tree stage, M7 and V6 closed 2.0 um inside the partitions' east and west edges in the route, and one ECO round (commit 1b06ee1): routed to GDS (20 router violations); sign-off's checks (``--only``) on the route, build/signoff/t19_route: setup −36.7 ps, hold −65.4 ps (358), slew on 375 pins, port register skew 87.2 ps (``u_write.axi_bready``; the link slices no longer among the worst), 1 LVS short joining VDD and VSS through two edge nets; the ECO round crashed in ``est::estimate_parasitic_net``
-     - −36.7 (sign-off, route before the ECO round)
-     - −193.3 (11 endpoints)
-     - −65.4 (FF, 358 endpoints)
+     - the whole build again from an empty folder (partition: ``SIGNOFF PASS fbc_dec``, run dec-10's figures), with late register leaves on repeater chains of their own in the tree stage, M7 and V6 closed 2.0 um inside the partitions' east and west edges in the route, and one ECO round (commit 1b06ee1): routed to GDS (20 router violations); sign-off's checks (``--only``) on the route, build/signoff/t19_route: setup −36.7 ps, hold −65.4 ps (358), slew on 375 pins, port register skew 87.2 ps (``u_write.axi_bready``; the link slices no longer among the worst), 1 LVS short joining VDD and VSS through two edge nets; the ECO round crashed in ``est::estimate_parasitic_net`` on nets with a register clock pin, which it now leaves unestimated; round A (commit c0637b9): setup −360.7 ps, its slew repeaters on two return trunks routed on low metal; round B (commit d62332a), with the trunks kept from the slew repair and late port registers moved up their tree: whole sign-off, build/signoff/t19_whole: ``SIGNOFF OPEN``, 23 checks pass (the deck on 368 windows among them), setup −53.7 ps, hold −70.6 ps (294), slew on 288 pins, port register skew 68.0 ps, clock slew 257.9 ps on one moved clock pin, 2 LVS shorts at the centre channel's edges, 242.05 mW, figures recorded in runs/signoff.csv
+     - −53.7 (sign-off, after ECO round B; −36.7 before it)
+     - −162 (6 endpoints)
+     - −70.6 (FF, 294 endpoints)
      - 302
      - 20 router violations
-     - 43,499 cells routed, 72% utilization
+     - 45,385 cells after ECO round B (43,499 routed before it), 72% utilization
      - tapir_fbc_19_leaf_chains.rst

@@ -199,8 +199,11 @@ ps in all), hold −65.4 ps (−6,180.7 ps in all); port registers beyond
 46.9 ps of the mean: 11 at SS (worst +87.2 ps, ``u_write.axi_bready``)
 and 7 at FF (+68.7 ps); insertion spread 300.3 ps at SS.
 
-The ECO round stopped before its repair. ``eco.tcl`` moved 15 leaves and
-the clock gates, found no loop (``FLW-0989``), and then crashed with a
+The ECO round
+-------------
+
+The first attempt stopped before its repair. ``eco.tcl`` moved 15 leaves
+and the clock gates, found no loop (``FLW-0989``), and then crashed with a
 segmentation fault in ``est::EstimateParasitics::computeAverageCutResistance``,
 called from ``est::estimate_parasitic_net`` (``7_round.log``), the
 estimate of the nets that the moves change. A session on ``6_final``
@@ -208,21 +211,38 @@ alone (``eco_load``, the incremental global route started,
 ``est::set_parasitics_src placement``) estimated
 ``clknet_2_3_1_clk_core_regs`` and ``net7764`` and crashed the same way on
 ``clknet_leaf_38_clk_core_regs``, with nothing edited, so the crash
-belongs to that call on some nets of this database, not to the moves. On
-run top-18's second round the same call served on the nets that that
-round's moves changed. Two more sessions, each estimating the nets named
-in turn: ``clknet_leaf_38_clk_core_regs`` first crashed at once, and
+belongs to that call on some nets of this database, not to the moves.
+Two more sessions, each estimating the nets named in turn:
+``clknet_leaf_38_clk_core_regs`` crashed at once, and
 ``clknet_leaf_1_clk_core`` passed where ``clknet_leaf_0_clk_core_regs``
-then crashed. The two that crash both carry an ``INVx4_ASAP7_75t_SL``
-among their loads (97 of the route's 272 leaf nets do), and the three
-that passed carry none. That is a lead, not a cause: the call's source
-was not read.
+then crashed. The two leaves that crash both carry an
+``INVx4_ASAP7_75t_SL`` among their loads, and register clock pins
+(``SDFHx1_ASAP7_75t_L``); the three nets that passed carry neither, only
+buffer inputs (``clknet_leaf_1_clk_core`` also a clock gate's clock
+pin). A later probe (below) moved ``g_link[0].u_slice.out_valid``'s clock
+pin onto ``net7766``, a repeater net with only buffer pins, and the
+estimate of that net crashed the same way: so the inverter is not the
+cause, and a register's clock pin is the common factor of every crash
+seen. The block's routing layers are set (M2 to M7, M8 after the
+incremental global route starts), so the layers that the function looks
+up exist. The function's source was read in a public copy of OpenROAD,
+not in this build's. The cause is not known.
 
-``eco.tcl`` now leaves a changed net with an inverter among its loads
-unestimated and names it (``FLW-0959``; commit c46337f). The round's
-repair then ran to its end (``make TOP_PARTITION=
-tapir_fbc-eco-round-repair``, 18:49 to 18:53, ``7_round.log``), reading
-−36.67 ps and −65.36 ps on loading, the flow's figures on the route:
+``eco.tcl`` leaves a changed net with an inverter among its loads
+unestimated and names it (``FLW-0959``; commit c46337f). On this run the
+moves changed no net with register clock pins and no inverter, so the
+round runs; a move onto a leaf without an inverter would crash it, and
+the test should be a register clock pin. The timer sees a net so left
+without its wire.
+
+Round A: commit c0637b9
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make TOP_PARTITION= tapir_fbc-eco`` (ten threads for the repair,
+twelve for the route), repair 19:52 to 19:57, route to 20:47, final
+report and GDS to 20:53 (the logs, the reports and the databases are
+kept in ``build/flow/tapir_fbc/round_c0637b9``). The route's V6 edge
+blockage was 3.5 um wide.
 
 - clock moves: 6 gates (among them ``g_cfg[2]``'s answer gate, 64.5 ps
   late on its registers, and the register block's response gate) and 15
@@ -240,14 +260,189 @@ tapir_fbc-eco-round-repair``, 18:49 to 18:53, ``7_round.log``), reading
   capacitance violations, 1,029 hold buffers on 1,266 endpoints; the
   estimate then read −34.78 ps and +10.01 ps;
 - threshold swaps: 31 cells on the worst paths of 13 endpoints; after
-  them −34.78 ps and +5.44 ps.
+  them −34.78 ps and +5.44 ps;
+- route: 4,502 touched nets, 8,497 scan-pin nets within 3 um of the
+  touched cells, and 3 nets with a V6 via in the 3.5 um edge blockage
+  (``net2583``, ``net3792``, ``net5952``); violations 25,407, 1,670, 960,
+  104, 90, 66, 66 and 42 after the eight rounds, 47 minutes; 952,764 um
+  of wire and 521,592 vias.
 
-Its route (``tapir_fbc-eco-round-route``, twelve threads) started at
-18:53 with 4,502 touched nets and 8,497 scan-pin nets within 3 um of the
-touched cells (``FLW-0994``, ``FLW-0917``), and no net with a V6 via in
-the 2.0 um edge blockage (``FLW-0918``). It had not ended when this record
-was written; the round's stamp is not written, so ``make tapir_fbc-eco``
-runs the repair and the route again.
+The flow's report on the result (``7_eco_timing.rpt``, extracted, slow
+corner) read setup −360.7 ps (18 paths in the report's list) and hold
+−60.6 ps. The worst path runs from ``u_return.g_column[0].data[253]``
+into ``u_dec6``'s ``rt_data[253]``: the slew repair had put a BUFx16f
+(``wire12241``) beside ``wire2954``, the driver of the trunk's wire over
+the east column, and its new net (``net12240``, to ``wire2953`` at
+(287.8, 182.5) um, 158 um south) took 352.6 ps of wire with 1,060.5 ps of
+slew at its end. In the database that net has 257 M3 and 156 M4 wire
+segments and 10 on M7, where the net it replaced had 15 on M7 (and 138 on
+M3): the route took it down the centre channel on low metal. The same
+happened on ``u_dec6``'s ``rt_hdr`` (``wire12240``), and the 18 failing
+paths all pass through one of eight repair buffers (``wire12239`` to
+``wire12251``, ``wire12402``, ``wire12403``). Run top-18's round had done
+the same with a BUFx2 (``wire12396``).
+
+The route left 42 violations (``eco_route_drc.rpt``): ``net2583``,
+``net3792`` and ``net5952`` are back on the partitions' straps as the
+main route left them, each with its V6 via on the blockage, and four new
+nets of the repair (``net12247``, ``net12293``, ``net12295``,
+``net12297``, on ``g_link[1]`` and ``g_link[3]`` data) short the same way
+at ``u_dec1``'s and ``u_dec3``'s east edges. A picture of the place in
+the result (``u_dec1``'s east edge to ``u_dec0``'s west edge, y 280 to
+296 um, M6 and up) shows the centre channel's M7 tracks full of vertical
+wires, and the three nets jogging on M6 over the partitions' edges.
+
+.. image:: img/tapir_fbc_19_round_a_edge.png
+
+Round A's result from ``u_dec1``'s east edge (x 218 um) to beyond
+``u_dec0``'s west edge (x 246 um), y 280 to 296 um, M6 and above, with
+``net2583``, ``net3792`` and ``net5952`` highlighted: the partitions'
+M6 straps (horizontal) on both sides, the centre channel between them
+full of vertical M7 wires.
+
+Sign-off's timing on round A's result (``signoff run
+signoff/tapir_fbc.toml -D stage=7_eco -D
+results=build/flow/tapir_fbc/round_c0637b9 --only
+parasitics,slack,clocks,electrical -j 3 --out build/signoff/t19_roundA``,
+beside round B's route; no verdict):
+
+- setup −360.7 ps at SS (44 endpoints), −123.6 ps at TT, the worst on
+  ``u_dec6``'s ``rt_data[253]`` as above;
+- hold −47.3, −52.8 and −60.6 ps at SS, TT and FF (387 endpoints at FF),
+  the worst ``u_wb_encoder.u_writer.g_beat_slot[1].slot_data[20]`` into
+  ``w_valid``'s scan input: the capture leaf
+  (``clkbuf_leaf_32_clk_core_regs``), which the round moved 70 ps
+  earlier onto ``net7764``, clocks 132 ps after the launch at FF on the
+  route, and the three hold buffers that the repair put in, on its
+  estimate of the moved nets, give 38 ps;
+- slew over on 123 pins at SS, 91 at TT and 80 at FF (worst
+  ``wire2953/A`` 1,074 ps, the trunk above);
+- port register skew 84.4 ps at SS (78 of 1,933), 72.9 ps at TT and
+  66.6 ps at FF (9), the worst ``u_write.axi_bready``.
+
+Round B: commit d62332a
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three changes against round A's causes (``make TOP_PARTITION=
+tapir_fbc-eco``; repair to 21:16, route 37 minutes to 21:56, final
+report and GDS to 22:00):
+
+- the slew repair is kept off every signal net with a wire on M7, the
+  trunks over the partitions (``ECO_KEEP_LAYER=M7``: 3,138 nets, flagged
+  do-not-touch for ``repair_design`` and free again after it,
+  ``FLW-0915``); the first attempt named them to the timer, which found
+  2,848 of the 3,138, and stopped on that (``FLW-0916``);
+- a port register late beyond 38.9 ps (the limit less 8 ps) has its clock
+  pin moved up to its leaf buffer's input net (``FLW-0938``, commit
+  d7148b5), tried first in a probe on ``6_final`` (``axi_bready`` from
+  87.2 ps late to 6.9 ps early on the timer's reading, which puts the
+  moved pin at its net's driver);
+- the V6 edge blockage of the route is 2.0 um again.
+
+What it did (``7_round.log``, ``7_round_route.log``):
+
+- clock moves as in round A; the late moves: ``u_write.axi_bready`` (88.7
+  ps late) onto ``clknet_2_3_1_clk_core_regs``, then +0.1 ps at SS and
+  −3.2 ps at FF on the timer, and the valid flops of ``g_link[0]`` and
+  ``g_link[1]`` (50.6 to 51.4 ps) onto ``net7766``, then 43.0 ps early,
+  with a delay buffer each (30 delay buffers in all);
+- the repair: 452 buffers on 294 nets and 45 resizes for 320 slew and 10
+  capacitance violations, 1,018 hold buffers on 1,241 endpoints; then
+  −34.78 ps and +10.01 ps; threshold swaps on 37 cells (14 endpoints),
+  then −34.78 ps and +9.37 ps;
+- route: 3,615 touched nets and 8,607 scan-pin nets, none in the edge
+  blockage; 17,723, 1,324, 830, 57 and then 20 violations, 935,272 um of
+  wire and 509,869 vias.
+
+The flow's report on the result (``7_eco_timing.rpt``,
+``7_eco_clock.rpt``): setup −53.7 ps (−162.9 ps in all), hold −70.6 ps at
+FF (−6,202.6 ps in all, against −6,180.7 ps on the route before the
+round); 74 port registers beyond 46.9 ps of the mean at SS (11 before),
+the worst ``u_write.b_valid`` +68.0 ps, and 6 at FF, the worst
+``u_write.axi_bready`` +60.1 ps. The trunks kept their wires, and the
+route's 20 violations are the main route's: ``net2583``, ``net3792`` and
+``net5952`` on the partitions' straps.
+
+Cause of the hold and skew misses, read in the paths: the clock moves
+read well on the estimate and not on the route.
+
+- ``u_write.b_resp[1]`` clocks at 813.0 ps at SS against a mean of
+  695.5 ps; its leaf, ``clknet_leaf_32_clk_core_regs``, was one of the
+  two leaves that the round moved 70 ps earlier onto ``net7764``, 11 ps
+  from its target on the estimate. The hold path from ``axi_bresp[1]``
+  misses by 40.6 ps at SS.
+- ``u_reg_block.command_addr[7]`` into ``layer_select[7]`` misses hold
+  by 70.6 ps at FF with the capture clock 160 ps after the launch (593.8
+  against 433.7 ps), in the register block whose response gate the round
+  moved; the two hold buffers that the repair put in on its estimate
+  give 25 ps.
+- ``axi_bready``, which the timer read 3.2 ps early at FF with its pin at
+  the driver of ``clknet_2_3_1_clk_core_regs``, reads 60.1 ps late on the
+  route.
+
+The estimate of a moved clock net (``ECO_PARASITICS=placement``, the
+clock wire at M5's resistance, ``rc.tcl``) falls short of its route by
+tens of picoseconds on these nets, and the hold repair works from it.
+
+The trial without the clock moves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make TOP_PARTITION= TOP_ECO_THREADS=6 TOP_FIX_ROUTE_THREADS=8
+tapir_fbc-eco-trial-nomoves`` (commit 5547bbe; six threads for the
+repair, eight for the route, beside the whole sign-off below; repair to
+22:15, route 57 minutes to 23:15, GDS to 23:20): round B's settings with
+``ECO_CLOCK_MOVES=0``, from the same route, into flow variant
+``nomoves``. With no gate or leaf moves, the late-register move took 16
+port registers up their tree (``FLW-0938``; seven of them, the B, AW and
+W slices' flops and ``axi_bready``, onto ``clknet_2_3_1_clk_core_regs``),
+and 96 delay buffers went on early port registers. The repair: 452 slew
+buffers on 294 nets as in round B, 1,269 hold buffers on 1,444
+endpoints, threshold swaps on 24 cells (15 endpoints). Route: 4,626
+touched nets and 8,422 scan-pin nets; 19,595, 1,755, 1,166, 88, 26, 25,
+25 and 20 violations; 939,160 um of wire.
+
+Sign-off's checks on it (``signoff run signoff/tapir_fbc.toml -D
+stage=6_final -D results=build/flow/results/asap7/tapir_fbc/nomoves
+--only parasitics,slack,clocks,electrical,lvs,routing -j 12 --out
+build/signoff/t19_nomoves``; no verdict), against round B's whole
+sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - trial (no clock moves)
+     - round B
+   * - setup at SS
+     - −91.6 ps, 4 endpoints (``axi_wready`` into the W slice's skid
+       gate enable, which round B's gate moves had served)
+     - −53.7 ps, 6 endpoints
+   * - hold at SS, TT, FF
+     - −25.5, −46.6, −60.0 ps; 2, 6 and 60 endpoints (the worst
+       ``u_return.beat_last`` into ``axi_bready``'s scan input)
+     - −42.8, −49.9, −70.6 ps; 27, 114 and 294 endpoints
+   * - port register skew at SS, TT, FF
+     - 53.0, 53.9, 56.4 ps; 1 register each, ``axi_bready``
+     - 68.0, 55.6, 60.1 ps; 74, 9 and 6 registers
+   * - clock slew at TT
+     - 219.5 ps on ``axi_bready``'s clock pin, 11 pins over
+     - 257.9 ps, 1 pin
+   * - slew at SS, TT, FF
+     - 303, 68 and 56 pins
+     - 288, 58 and 48 pins
+   * - lvs, routing
+     - the same 2 shorts and the main route's 20 violations
+     - the same
+
+So the gate and leaf moves caused most of round B's hold and skew
+misses, and what the trial leaves of them sits on the registers that the
+late move hung straight on a tree net: ``axi_bready``'s pin, 40 um from
+``clknet_2_3_1_clk_core_regs``'s driver, reads 219.5 ps of clock slew
+and clocks 53 ps late. The trial's result is not the flow's ``7_eco``,
+and no whole sign-off has run on it. The round's next step, not run: no
+gate or leaf moves, and the late move through a buffer of its own beside
+each register (as ``clock_fix.tcl``'s register clock buffers are
+placed), so that the tree net's long wire ends on a buffer input.
 
 Sign-off on the route, before the ECO round
 -------------------------------------------
@@ -308,12 +503,79 @@ joins the supplies: the router's shorts at the edges (above) lie on the
 partitions' M6 straps. The edge strips kept V6 vias off the edges, as
 they were meant to, but the router dropped three nets through V6 just
 beyond them, 2.1 to 3.0 um inside the edges, onto the straps, and ran
-them on M6 and down to M2 to their pins at the edges.
+them on M6 and down to M2 inside the partitions' obstruction. None of
+the three ends on a partition pin there: ``net3792`` and ``net5952`` run
+from repeaters south of the row (y 252 and 258 um) to flops north of it
+(y 331 um), and ``net2583`` from a repeater north of the row (y 334.5
+um) to ``u_dec0``'s ``rt_data[129]`` and a repeater south of it (y 261.4
+um).
+
+Whole sign-off on round B
+-------------------------
+
+``signoff run signoff/tapir_fbc.toml -j 8 --record --out
+build/signoff/t19_whole`` on round B's ``7_eco`` (22:12 to 23:02, beside
+the trial's repair and route): ``SIGNOFF OPEN tapir_fbc (not signed
+off): 23 passed; open: routing, ir, lvs, slack, clocks, electrical``.
+Every failed item is on the pending list. ``record`` is not applicable
+in a run with ``--record``: it wrote 16 figures of this run to
+``runs/signoff.csv`` (setup −53.7 ps, hold −70.6 ps, 242.05 mW, 935,272
+um, 29,950 synthesized cells), in place of run top-15's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - result on round B's ``7_eco``
+   * - lock, size, placement, structure, design, grid, equiv,
+       parasitics, corners, crossings, macros, bench, power, coverage,
+       rtl, gatesim, exceptions, constrained, sdc, mutants, drc, levels,
+       goals
+     - pass; the deck on 368 of the die's 1,836 windows (sign-off's
+       sampling), equivalence with ``scan_en`` and ``test_mode`` at 0;
+       242.05 mW
+   * - slack
+     - setup −53.7 ps at SS (6 of 21,426 endpoints, 162 ps in all),
+       ``u_wb_encoder.run`` into the writer's beat slot 1 gate enable;
+       hold −42.8, −49.9 and −70.6 ps at SS, TT and FF (27, 114 and 294
+       endpoints), the worst at FF ``u_reg_block.command_addr[7]`` into
+       ``layer_select[7]``, at SS ``axi_bresp[1]`` into ``b_resp[1]``;
+       shift about the same
+   * - electrical
+     - slew over 320 ps on 288 pins at SS, 58 at TT and 48 at FF (worst
+       ``wire2555/A`` 574.2 ps, on a trunk that the round kept from the
+       slew repair)
+   * - clocks
+     - port register skew 68.0 ps at SS (74 of 1,933, worst
+       ``u_write.b_valid``), 55.6 ps at TT and 60.1 ps at FF (6, worst
+       ``u_write.axi_bready``); clock slew 257.9 ps at TT on
+       ``u_write.axi_bready``'s clock pin, the one that the late move
+       hung on ``clknet_2_3_1_clk_core_regs`` 40 um away
+   * - lvs
+     - 2 shorts: VDD with ``net2583``; VSS with ``net3792`` and two
+       ``g_link[1]`` data nets (``in_data[118]``, ``in_data[127]``)
+   * - routing
+     - 3 of 9 items pass: shorts with the partitions' obstruction on M2
+       to M5 (3 each) and M6 (10), and V6 vias of ``net5952``,
+       ``net3792`` and ``net2583`` on the supplies at x 223.184, 223.888
+       and 240.272 um, as on the route before the round
+   * - ir
+     - VDD 3.0687%, VSS 2.7693% at a partition's centre node: the
+       ``tool:`` row, tried again with version 1.6d, the same figures as
+       on every layout since run top-11
+
+Against the route before the round (build/signoff/t19_route), round B
+took setup from −36.7 to −53.7 ps, hold at FF from −65.4 ps on 358
+endpoints to −70.6 ps on 294, slew from 375 pins to 288 at SS, port
+register skew at SS from 87.2 ps (11 registers) to 68.0 ps (74), and it
+added a clock slew miss of its own.
 
 Not run
 -------
 
-On run top-19's route: the deck, the routing check's antenna items, the
-RTL match, crossings, the gate simulation, the IR stand-in, the scan
-shift simulation, flat timing, and a whole sign-off run. Sign-off on the
-ECO round's result.
+On round B's result: the IR stand-in (``scripts/ir/spread``), the scan
+shift simulation on the routed netlist, flat timing, and ``make
+signoff`` end to end (the whole sign-off above ran on its own). On the
+trial's result: the deck, the RTL match, crossings, the gate simulation
+and a whole sign-off. The routing check's antenna items do not apply
+(the kit has no antenna rules).

@@ -162,8 +162,8 @@ tapir_fbc-final: tapir_fbc-route
 # (config_route.mk). A cut of 3.5 um (commit c0637b9) took the wires off
 # the three nets that run top-19's main route had dropped through V6 onto
 # the partitions' M6 straps 2.1 to 3.0 um inside the edges, and the round's
-# route put all three back there, with their V6 vias on the blockage. Its results are published as 7_eco.*, and sign-off
-# reads them.
+# route put all three back there, with their V6 vias on the blockage.
+# Its results are published as 7_eco.*, and sign-off reads them.
 tapir_fbc-eco: tapir_fbc-eco-first
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
 	  cp -p $(TOP_ROUND_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
