@@ -570,12 +570,23 @@ endpoints to −70.6 ps on 294, slew from 375 pins to 288 at SS, port
 register skew at SS from 87.2 ps (11 registers) to 68.0 ps (74), and it
 added a clock slew miss of its own.
 
+Own checks on round B
+---------------------
+
+- The IR stand-in (``scripts/ir/spread --odb
+  build/flow/tapir_fbc/results/7_eco.odb --top build/signoff/t19_whole
+  --fbc_dec build/signoff/fbc_dec --out build/ir_spread/t19_eco``):
+  ``IR SPREAD PASS``, VDD 1.37% (9.62 mV), VSS 1.87% (13.10 mV), 242.0 mW
+  in all.
+- The scan shift simulation on ``7_eco.v`` (``make scan-shift-tapir_fbc
+  SCAN_WORK=build/scan_t19``): ``SCAN SHIFT PASS: 36 chains``, 3,326
+  cycles in Verilator in 426 s.
+
 Not run
 -------
 
-On round B's result: the IR stand-in (``scripts/ir/spread``), the scan
-shift simulation on the routed netlist, flat timing, and ``make
-signoff`` end to end (the whole sign-off above ran on its own). On the
+On round B's result: flat timing, and ``make signoff`` end to end (the
+whole sign-off above ran on its own). On the
 trial's result: the deck, the RTL match, crossings, the gate simulation
 and a whole sign-off. The routing check's antenna items do not apply
 (the kit has no antenna rules).

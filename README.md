@@ -40,8 +40,8 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | (estimate) run top-19 after its ECO round (round B, build/signoff/t19_whole): slew over on 288 pins at SS, 58 at TT and 48 at FF (worst `wire2555/A` 574.2 ps, a trunk wire that the round keeps from its slew repair); port register skew 68.0 ps at SS (74 registers, worst `u_write.b_valid` on a leaf that the round moved), 55.6 ps at TT and 60.1 ps at FF (`u_write.axi_bready`); clock slew 257.9 ps at TT on `u_write.axi_bready`'s clock pin, which the round hung straight on a tree net 40 um away. Before the round (build/signoff/t19_route): slew over on 375 pins at SS, 64 at TT and 51 at FF (worst `wire2555/A` 605.4 ps); port register skew 87.2 ps at SS (11 registers), 75.2 ps at TT and 68.7 ps at FF, the worst `u_write.axi_bready`, with the link slices no longer among them; clock slew 74.6 ps at TT on one pin. Earlier: run top-18 after its ECO round (build/signoff/t18_eco): slew over on 140 pins at SS, 82 at TT and 70 at FF (worst `wire3706/A` 748.2 ps); port register skew 129.5 ps at SS (64 of 1,933 port registers), 109.6 ps at TT and 98.7 ps at FF (12), the worst on the link slices of rows 2 and 3, which no clock move could reach; clock slew 63.5 ps at TT on one pin; so the clocks check fails. Before the round (build/signoff/t18_route): 349, 64 and 54 slew pins, port register skew 128.1 ps. On the old RTL after its ECO round (run top-16): 2 slew pins, and the clocks check passed | sign-off, runs top-19, top-18 and top-16 |
 | Top LVS, equivalence, RTL match | clean | run top-19 after its ECO round (round B, build/signoff/t19_whole): 2 LVS shorts, VDD with `net2583` and VSS with `net3792` and two `g_link[1]` data nets, through the main route's V6 vias and M6 wires on the partitions' supply straps at their edges; equivalence and the RTL match pass. Before the round (build/signoff/t19_route): 1 short. Earlier: run top-18 after its first ECO round (whole sign-off, build/signoff/t18_whole): 8 LVS shorts traced in the GDS at the partitions' east and west edges, one joining VSS with two `g_link[1]` data nets through a V6 via inside `u_dec1`'s edge; equivalence and the RTL match pass. On the old RTL: 7 LVS shorts, none between supplies (run top-16, `--only`) | sign-off, runs top-19, top-18 and top-16 |
 | Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on run top-19's synthesised and final netlists after its ECO round (build/signoff/t19_whole); the same on run top-18's (build/signoff/t18_whole) | sign-off, runs top-19 and top-18 |
-| Top power, IR drop, DRC | 2.0%; clean | 242.05 mW at sign-off on run top-19 after its ECO round (build/signoff/t19_whole; 241.85 mW before it, build/signoff/t19_route); sign-off's IR there VDD 3.0687%, VSS 2.7693% (the `tool:` row, tried again); the deck passes on its 368 of 1,836 windows; the IR stand-in has not run on run top-19. Earlier: 241.7 mW at sign-off after the ECO round (run top-18, build/signoff/t18_eco; 241.5 mW before it, build/signoff/t18_route; 226.5 mW of it the eight partitions); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same on every layout since run top-11); the stand-in `scripts/ir/spread`, with each partition's power drawn through the top's landings as its own sign-off's solution draws it and the top's cells at their sign-off power (242.0 mW in all as it reads the files), on run top-18's `7_eco`: VDD 1.37% (9.61 mV) and VSS 1.87% (13.10 mV, over `u_dec3`'s SRAMs at the west edge), both within the top's 2.0% (build/ir_spread/t18_eco; the same on the route before the round, build/ir_spread/t18_route, where each partition at one landing fails with 10.81% and 9.79%); the deck passes on the 368 of 1,836 windows that it draws after run top-18's first ECO round (build/signoff/t18_whole) | sign-off, runs top-19 and top-18; `scripts/ir/spread`, run top-18 |
-| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed); top 36 of 36 on run top-18's netlist after its ECO round (`7_eco.v`, build/scan/t18_eco) and on its clock-tree netlist (build/scan/t18), on the RTL of commit 5da1df6, and on run top-16's netlist after the ECO round, on the old RTL (build/scan/t16) | `make scan-shift-*`, integration notes |
+| Top power, IR drop, DRC | 2.0%; clean | 242.05 mW at sign-off on run top-19 after its ECO round (build/signoff/t19_whole; 241.85 mW before it, build/signoff/t19_route); sign-off's IR there VDD 3.0687%, VSS 2.7693% (the `tool:` row, tried again); the deck passes on its 368 of 1,836 windows; the IR stand-in `scripts/ir/spread` on its `7_eco` with that sign-off's power: VDD 1.37% (9.62 mV) and VSS 1.87% (13.10 mV), 242.0 mW in all (build/ir_spread/t19_eco). Earlier: 241.7 mW at sign-off after the ECO round (run top-18, build/signoff/t18_eco; 241.5 mW before it, build/signoff/t18_route; 226.5 mW of it the eight partitions); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same on every layout since run top-11); the stand-in `scripts/ir/spread`, with each partition's power drawn through the top's landings as its own sign-off's solution draws it and the top's cells at their sign-off power (242.0 mW in all as it reads the files), on run top-18's `7_eco`: VDD 1.37% (9.61 mV) and VSS 1.87% (13.10 mV, over `u_dec3`'s SRAMs at the west edge), both within the top's 2.0% (build/ir_spread/t18_eco; the same on the route before the round, build/ir_spread/t18_route, where each partition at one landing fails with 10.81% and 9.79%); the deck passes on the 368 of 1,836 windows that it draws after run top-18's first ECO round (build/signoff/t18_whole) | sign-off and `scripts/ir/spread`, runs top-19 and top-18 |
+| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed); top 36 of 36 on run top-19's netlist after its ECO round (round B, `7_eco.v`, `make scan-shift-tapir_fbc SCAN_WORK=build/scan_t19`, 3,326 cycles in Verilator), and on run top-18's netlist after its ECO round (`7_eco.v`, build/scan/t18_eco) and on its clock-tree netlist (build/scan/t18), on the RTL of commit 5da1df6, and on run top-16's netlist after the ECO round, on the old RTL (build/scan/t16) | `make scan-shift-*`, integration notes |
 | Flat timing across the hierarchy | 0 ps | not run on run top-18. On the old RTL after the ECO round, with the port budgets counted from the top's own registers as sign-off's top view counts them (run top-16): func setup −27.4 ps (into `u_dec7`) and hold +18.2 ps at SS, setup +164.0 ps and hold −8.4 ps at FF (out of `u_dec4`, where sign-off through the partition's view reads no miss); shift hold +2.1 ps (SS) and −8.4 ps (FF); the worst hold ending inside a copy +8.9 ps. Run top-15: −25.3, +16.5, +175.0 and −13.5 ps; run top-14: −57.2, −4.7, +135.9 and −37.8 ps (budgets then from every flat register) | `make flat-timing`, runs top-16 (build/flat_t16) and top-15 (build/flat_t15v) with dec-10 |
 
 ## Status
@@ -70,7 +70,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. Run top-19 after its ECO round (round B, build/signoff/t19_whole) misses: hold at every corner (−70.6 ps at FF on 294 endpoints) and port register skew (68.0 ps at SS on 74 registers), mostly where the round's clock moves put captures and port registers 100 to 160 ps late on the route while its estimate of the moved clock nets read them on target; the clock slew of `u_write.axi_bready`'s pin (257.9 ps), which the late-register move hung straight on a tree net 40 um away, where a buffer of its own beside the register would keep the long wire off the pin; setup −53.7 ps on the writer's beat slot gate enable; slew on 288 pins, the worst on trunk wires over the partitions that the round keeps from its slew repair, since repeaters put there in round A were routed on low metal down the centre channel (setup −360.7 ps); and the router's 20 shorts at the centre channel's edges, which sign-off's LVS traces as two shorts to VDD and VSS. There the channel's M7 tracks are full of vertical wires, and the router jogs three north-south nets (`net2583`, `net3792`, `net5952`) on M6 over the partitions' supply straps; neither the 2.0 um edge strips nor a 3.5 um V6 blockage in the round's route kept them off. A trial of the same round without the gate and leaf moves (`make tapir_fbc-eco-trial-nomoves`, flow variant nomoves, `--only`, build/signoff/t19_nomoves) reads hold −60.0 ps at FF on 60 endpoints and port register skew 53.0 ps on one register, `axi_bready`, whose pin also carries 219.5 ps of clock slew, against setup −91.6 ps on the W slice's skid gate enable; the round's next step, not run, is that trial's settings with the late move through a buffer of its own beside each register. `est::estimate_parasitic_net` crashes (SIGSEGV in `computeAverageCutResistance`) on every net tried that carries a register clock pin, and on none without one; the round leaves such nets, and nets with an inverter load, unestimated and names them (`FLW-0959`), so the timer sees them without their wire: a listed weakness, cause not known. Not run on run top-19: the IR stand-in, the scan shift simulation on its routed netlist, flat timing, and `make signoff` end to end (the builds to the route and the whole sign-off ran apart). The leaf chains' code repeats 17 lines of `port_clock_balance` (`duplicates`), left so that the tree stage's inputs, and the route built on them, stay as they ran. From the old RTL's layout, still to judge on the new one: the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, read no miss into the copies and flat timing read −27.4 ps into `u_dec7` (run top-16), and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view. `make signoff` end to end from a clean checkout: run top-19 rebuilt the partition to its sign-off and the top to its route from an empty build folder, and the ECO round and the top's whole sign-off ran after it as their own commands, not through `make signoff`. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
+Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. Run top-19 after its ECO round (round B, build/signoff/t19_whole) misses: hold at every corner (−70.6 ps at FF on 294 endpoints) and port register skew (68.0 ps at SS on 74 registers), mostly where the round's clock moves put captures and port registers 100 to 160 ps late on the route while its estimate of the moved clock nets read them on target; the clock slew of `u_write.axi_bready`'s pin (257.9 ps), which the late-register move hung straight on a tree net 40 um away, where a buffer of its own beside the register would keep the long wire off the pin; setup −53.7 ps on the writer's beat slot gate enable; slew on 288 pins, the worst on trunk wires over the partitions that the round keeps from its slew repair, since repeaters put there in round A were routed on low metal down the centre channel (setup −360.7 ps); and the router's 20 shorts at the centre channel's edges, which sign-off's LVS traces as two shorts to VDD and VSS. There the channel's M7 tracks are full of vertical wires, and the router jogs three north-south nets (`net2583`, `net3792`, `net5952`) on M6 over the partitions' supply straps; neither the 2.0 um edge strips nor a 3.5 um V6 blockage in the round's route kept them off. A trial of the same round without the gate and leaf moves (`make tapir_fbc-eco-trial-nomoves`, flow variant nomoves, `--only`, build/signoff/t19_nomoves) reads hold −60.0 ps at FF on 60 endpoints and port register skew 53.0 ps on one register, `axi_bready`, whose pin also carries 219.5 ps of clock slew, against setup −91.6 ps on the W slice's skid gate enable; the round's next step, not run, is that trial's settings with the late move through a buffer of its own beside each register. `est::estimate_parasitic_net` crashes (SIGSEGV in `computeAverageCutResistance`) on every net tried that carries a register clock pin, and on none without one; the round leaves such nets, and nets with an inverter load, unestimated and names them (`FLW-0959`), so the timer sees them without their wire: a listed weakness, cause not known. On run top-19 after round B, the IR stand-in passes (VDD 1.37%, VSS 1.87%, build/ir_spread/t19_eco) and every scan chain shifts (36 of 36, build/scan_t19). Not run on it: flat timing, and `make signoff` end to end (the builds to the route and the whole sign-off ran apart). The leaf chains' code repeats 17 lines of `port_clock_balance` (`duplicates`), left so that the tree stage's inputs, and the route built on them, stay as they ran. From the old RTL's layout, still to judge on the new one: the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, read no miss into the copies and flat timing read −27.4 ps into `u_dec7` (run top-16), and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view. `make signoff` end to end from a clean checkout: run top-19 rebuilt the partition to its sign-off and the top to its route from an empty build folder, and the ECO round and the top's whole sign-off ran after it as their own commands, not through `make signoff`. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
 
 ## Layout of the repository
 
