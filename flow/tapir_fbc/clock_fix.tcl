@@ -105,15 +105,12 @@ proc eco_clock_locals {register_limit buffer_cell} {
 # at 687.1 ps, against a mean of 693.7 ps), and the leaf's 17 other
 # registers are no port registers. So a port register more than
 # limit - margin late at any scene, whose clock pin hangs on a leaf driven
-# by a buffer, has its clock pin moved up to that buffer's input net
-# (FLW-0938), and a register that is then too early gets the delay buffers
-# above. One that is still late, or whose leaf has no buffer, is reported
-# (FLW-0936). The two nets keep their extraction, in which the moved pin
-# has no node, so the timer reads the pin at the net's driver: a probe on
-# run top-19's route that estimated them (est::estimate_parasitic_net)
-# crashed as on the leaves with flops (eco.tcl). Returns the number of
+# by a buffer, is clocked from that buffer's input net through a buffer of
+# local_cell beside it (below, FLW-0938), and a register that is then too
+# early gets the delay buffers above. One that is still late, or whose leaf
+# has no buffer, is reported (FLW-0936). Returns the number of delay
 # buffers.
-proc eco_port_delay {limit margin buffer_cell} {
+proc eco_port_delay {limit margin buffer_cell {local_cell BUFx4_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -157,7 +154,21 @@ proc eco_port_delay {limit margin buffer_cell} {
     }
   }
 
-  # Late registers up to their leaf buffer's input net
+  # Late registers up to their leaf buffer's input net, through a clock
+  # buffer of their own: the late port registers of one leaf share one
+  # local_cell at their centroid, fed from the net that feeds the leaf
+  # buffer (FLW-0938). The round at commit 5547bbe hung the clock pins
+  # straight on that net: on its route u_write.axi_bready's pin, 40 um of
+  # clknet_2_3_1_clk_core_regs from the nearest leaf, saw 219.5 ps of clock
+  # slew at TT, came 53.0 ps late at SS where the timer had read -6.9 ps
+  # (the moved pin had no node in the net's extraction), and missed hold by
+  # 60.0 ps at FF (build/signoff/t19_nomoves). The feeding net has only
+  # buffer loads, so eco_estimate (eco.tcl) estimates it with the new
+  # buffer's pin; the new net is short and stays unestimated (a register
+  # clock pin). A register that is then too early gets the delay buffers
+  # below; one that is still late, or whose leaf has no buffer, is reported
+  # (FLW-0936).
+  set groups [dict create]
   foreach {name worst_late} $late {
     set inst [$block findInst $name]
     set clk [$inst findITerm CLK]
@@ -172,20 +183,54 @@ proc eco_port_delay {limit margin buffer_cell} {
         $name $worst_late [$leaf getName]]
       continue
     }
-    set parent [$input getNet]
-    $clk disconnect
-    $clk connect $parent
-    sta::worst_slack_cmd max
-    set now {}
-    foreach scene {slow fast} {
-      lappend now [expr {[port_clock_arrival [port_clock_pin $clk] $scene] - [dict get $means $scene]}]
+    dict lappend groups [$leaf getName] [list $name $worst_late]
+  }
+  set local_master [[ord::get_db] findMaster $local_cell]
+  if {[dict size $groups] && $local_master eq "NULL"} {
+    utl::error FLW 934 "No cell $local_cell for the late port registers' clock buffers."
+  }
+  set locals 0
+  dict for {leaf_name members} $groups {
+    set leaf [$block findNet $leaf_name]
+    set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+    set sx 0
+    set sy 0
+    foreach member $members {
+      set box [[$block findInst [lindex $member 0]] getBBox]
+      incr sx [$box xMin]
+      incr sy [$box yMax]
     }
-    utl::info FLW 938 [format "Port register %s, %.1f ps late, from %s to %s: now %+.1f ps at SS and %+.1f ps at FF." \
-      $name $worst_late [$leaf getName] [$parent getName] {*}$now]
-    if {[tcl::mathfunc::max {*}$now] > $bound} {
-      utl::warn FLW 936 [format "Port register %s is still %.1f ps late." $name [tcl::mathfunc::max {*}$now]]
-    } elseif {[tcl::mathfunc::min {*}$now] < -$bound} {
-      lappend early $name
+    set buffer_name "port_early_[eco_free_name port_early $locals]"
+    set buffer [odb::dbInst_create $block $local_master $buffer_name]
+    set net [odb::dbNet_create $block ${buffer_name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach member $members {
+      set clk [[$block findInst [lindex $member 0]] findITerm CLK]
+      $clk disconnect
+      $clk connect $net
+    }
+    $buffer setOrient [[$block findInst [lindex $members 0 0]] getOrient]
+    $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    eco_estimate [list $parent]
+    incr locals
+    sta::worst_slack_cmd max
+    foreach member $members {
+      lassign $member name worst_late
+      set clk [[$block findInst $name] findITerm CLK]
+      set now {}
+      foreach scene {slow fast} {
+        lappend now [expr {[port_clock_arrival [port_clock_pin $clk] $scene] - [dict get $means $scene]}]
+      }
+      utl::info FLW 938 [format "Port register %s, %.1f ps late, from %s through %s on %s: now %+.1f ps at SS and %+.1f ps at FF." \
+        $name $worst_late $leaf_name $buffer_name [$parent getName] {*}$now]
+      if {[tcl::mathfunc::max {*}$now] > $bound} {
+        utl::warn FLW 936 [format "Port register %s is still %.1f ps late." $name [tcl::mathfunc::max {*}$now]]
+      } elseif {[tcl::mathfunc::min {*}$now] < -$bound} {
+        lappend early $name
+      }
     }
   }
   foreach name $early {

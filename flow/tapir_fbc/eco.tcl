@@ -6,16 +6,21 @@
 # session of its own. The result is written as the fill stage of the flow
 # variant, whose final report and GDS the flow then makes as usual.
 #
-# rules.mk runs it once, as the round (flow variant round) on the main
-# route, with every step below but the clock split: the clock moves of
-# port_clock.tcl, the clock fixes of clock_fix.tcl (ECO_CLOCK_LOCAL,
-# ECO_PORT_DELAY), input buffers moved to their ports (ECO_INPUT_BUFFERS),
-# the repair with the resets' release timed too (ECO_EXTRA_SDC), wider
-# margins, the changed nets estimated (ECO_PARASITICS) and no setup repair
-# (ECO_SETUP_REPAIR=0), and threshold swaps after it (ECO_VT_SWAP);
-# eco_route.tcl then routes only the touched nets. On run top-18 the round
-# ran without ECO_PARASITICS and with setup repair, and a second round
-# (flow variant round2) on its route with both, at commit f36adae.
+# rules.mk runs it twice, as the round (flow variant round) on the main
+# route and as a second round (flow variant round2) on the first one's
+# route, with every step below but the gate and leaf moves of
+# port_clock.tcl (ECO_CLOCK_MOVES=0) and the clock split: the clock fixes of
+# clock_fix.tcl (ECO_CLOCK_LOCAL, ECO_PORT_DELAY), input buffers moved to
+# their ports (ECO_INPUT_BUFFERS), logic cells pulled to failing endpoints
+# (ECO_PATH_PULL), long wires over the partitions split on their tracks
+# (ECO_TRUNK_SPLIT), the repair with the resets' release timed too
+# (ECO_EXTRA_SDC), wider margins, the changed nets estimated
+# (ECO_PARASITICS), no setup repair (ECO_SETUP_REPAIR=0), and threshold
+# swaps ahead of the hold repair (ECO_VT_SWAP); eco_route.tcl then routes
+# only the touched nets. On run top-19 the round ran with the port_clock.tcl
+# moves at commit 5547bbe (round B); on run top-18 it ran without
+# ECO_PARASITICS and with setup repair, and a second round on its route with
+# both, at commit f36adae.
 #
 # The round of runs top-14 to top-16 (commit 8942b51, rules.mk) ran it five
 # times:
@@ -97,6 +102,8 @@ if {$eco_parasitics} {
 # register's clock pin, and the two leaves an inverter as well. A net with
 # either is left unestimated and named (FLW-0959), and the timer sees it
 # without its wire unless a later step of the repair estimates it again.
+# The pins are not the whole cause: the first trial of the cell pulls
+# (path_pull.tcl) crashed it the same way on logic nets with neither.
 proc eco_estimate {nets} {
   if {!$::eco_parasitics} {
     return
@@ -187,6 +194,14 @@ if {[env_var_exists_and_non_empty ECO_PORT_DELAY]} {
 if {[env_var_exists_and_non_empty ECO_INPUT_BUFFERS]} {
   source flow/tapir_fbc/port_buffers.tcl
   utl::info FLW 955 "Input buffers moved to their ports: [eco_input_buffers {*}$::env(ECO_INPUT_BUFFERS)]."
+}
+
+# Cells of failing setup paths pulled to their endpoints (path_pull.tcl):
+# ECO_PATH_PULL gives the slack limit (ps, at the slow corner), the number
+# of endpoints and the distance (um) beyond which a cell moves.
+if {[env_var_exists_and_non_empty ECO_PATH_PULL]} {
+  source flow/tapir_fbc/path_pull.tcl
+  utl::info FLW 957 "Cells pulled to their endpoints: [eco_path_pull {*}$::env(ECO_PATH_PULL)]."
 }
 
 # A long clock net split at its loads, with its latency kept
@@ -304,6 +319,18 @@ proc eco_nets_on_layer {layer_name} {
   }
   return $nets
 }
+# Long wires over the partitions, which the slew repair is kept off, split
+# by a buffer on their own track (trunk_split.tcl): ECO_TRUNK_SPLIT gives
+# the slew limit (ps, at the slow corner) and the buffer cell. Their guides
+# are set after the incremental global route, below.
+set trunk_splits {}
+if {[env_var_exists_and_non_empty ECO_TRUNK_SPLIT]} {
+  source flow/tapir_fbc/clock_fix.tcl
+  source flow/tapir_fbc/trunk_split.tcl
+  set trunk_splits [eco_trunk_split [eco_nets_on_layer M7] {*}$::env(ECO_TRUNK_SPLIT)]
+  utl::info FLW 958 "Trunk splits: [llength $trunk_splits]."
+}
+
 if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   set kept {}
   if {[env_var_exists_and_non_empty ECO_KEEP_LAYER]} {
@@ -322,22 +349,24 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   if {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)} {
     eco_repair_timing -setup -setup_margin $setup_margin -verbose
   }
+  # Threshold swaps on the worst setup paths (vt_swap.tcl): ECO_VT_SWAP
+  # gives the margin (ps) and the number of endpoints. They come before the
+  # hold repair: after it, on run top-19's round, they took the worst hold
+  # slack from +10.01 to -5.15 ps. In the second fix stage of runs top-14
+  # to top-16 they ran as a stage of their own on its route (eco_swap.tcl).
+  if {[env_var_exists_and_non_empty ECO_VT_SWAP]} {
+    source flow/tapir_fbc/vt_swap.tcl
+    eco_vt_swap {*}$::env(ECO_VT_SWAP)
+    report_worst_slack -max
+  }
   eco_repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   report_worst_slack -max
   report_worst_slack -min
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay min -group_path_count 10 -format end
+  report_checks -path_delay max -fields {slew cap} -digits 1
 } else {
   utl::info FLW 949 "No repair in this stage (ECO_REPAIR=0)."
-}
-
-# Threshold swaps on the worst setup paths after the repair (vt_swap.tcl):
-# ECO_VT_SWAP gives the margin (ps) and the number of endpoints. In the
-# second fix stage they ran as a stage of their own on its route
-# (eco_swap.tcl); here they cost no route of their own.
-if {[env_var_exists_and_non_empty ECO_VT_SWAP]} {
-  source flow/tapir_fbc/vt_swap.tcl
-  eco_vt_swap {*}$::env(ECO_VT_SWAP)
-  report_worst_slack -max
-  report_worst_slack -min
 }
 
 # Only new, resized and moved cells move in legalization
@@ -355,6 +384,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -allow_congestion
+if {[llength $trunk_splits]} {
+  eco_trunk_guides $trunk_splits
+}
 
 # The wires of every net on a new, resized or moved cell are routed again
 set rerouted {}

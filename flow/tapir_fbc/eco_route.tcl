@@ -22,6 +22,15 @@ source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/6_0_eco_repair.odb
 set block [ord::get_db_block]
 
+# Nets with a V6 via inside a partition get guides in the centre channel
+# (edge_guides.tcl): ECO_ROUTE_EDGE_GUIDES gives the reach (um) from the
+# channel
+if {[env_var_exists_and_non_empty ECO_ROUTE_EDGE_GUIDES]} {
+  source flow/tapir_fbc/edge_guides.tcl
+  set edge_nets [eco_edge_guides $block $::env(ECO_ROUTE_EDGE_GUIDES)]
+  utl::info FLW 929 "[llength $edge_nets] nets with a V6 via inside a partition routed again in the centre channel."
+}
+
 set scope $::env(ECO_ROUTE_SCOPE)
 if {$scope ni {all touched}} {
   utl::error FLW 998 "ECO_ROUTE_SCOPE is $scope, not all or touched."

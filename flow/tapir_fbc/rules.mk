@@ -140,53 +140,58 @@ tapir_fbc-final: tapir_fbc-route
 	done
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final
 
-# The ECO round on the routed top: one stage on the main route's extraction
-# (flow variant round, tapir_fbc-eco-round): eco.tcl with
-# - the clock moves of port_clock.tcl (clock gates, then port registers'
-#   leaves, to tree nets of the right arrival);
+# The ECO rounds on the routed top: two rounds, each one stage of eco.tcl
+# on the last route's extraction and a route of what it touched (flow
+# variants round, on the main route, and round2, on the first round's
+# route), with the same settings (ECO_ROUND_SETTINGS):
+# - no gate or leaf moves of port_clock.tcl (ECO_CLOCK_MOVES=0): on run
+#   top-19 at commit 5547bbe they read well on placement estimates of the
+#   moved clock nets and clocked captures 100 to 160 ps late on the route;
 # - a clock buffer of its own for each register whose clock edge is slow,
-#   and delay buffers on the clock pins of the port registers that are
-#   more than 38.9 ps early (clock_fix.tcl; the limit is 46.9 ps);
+#   delay buffers on the clock pins of the port registers that are more
+#   than 38.9 ps early, and a clock buffer beside the port registers that
+#   are as late, fed from their leaf buffer's input net (clock_fix.tcl;
+#   the limit is 46.9 ps);
 # - input buffers more than 20 um from their ports moved to them where a
 #   setup path from the port has less than 10 ps (port_buffers.tcl);
+# - logic cells of failing setup paths pulled to their endpoints
+#   (path_pull.tcl);
+# - long wires over the partitions whose loads see more than 290 ps of
+#   slew split by a buffer on their own M7 track (trunk_split.tcl);
 # - the repair of slew and hold with 10 ps of hold margin, with the resets'
 #   release timed too (constraints/tapir_fbc.release.sdc), and the nets
 #   that it changes estimated from their placement (ECO_PARASITICS), with
-#   no setup repair (ECO_SETUP_REPAIR=0), and the slew repair kept off the
-#   nets with a wire on M7, the trunks over the partitions (ECO_KEEP_LAYER):
-#   see eco.tcl;
-# - threshold swaps on the worst setup paths after the repair;
-# then eco_route.tcl routes only the touched nets, and the nets with a V6
-# via within 2.0 um of a partition's east or west edge under a V6 blockage
+#   no setup repair (ECO_SETUP_REPAIR=0), the slew repair kept off the
+#   nets with a wire on M7 (ECO_KEEP_LAYER), and threshold swaps on the
+#   worst setup paths ahead of the hold repair: see eco.tcl;
+# then eco_route.tcl routes only the touched nets, the nets with a V6 via
+# within 2.0 um of a partition's east or west edge under a V6 blockage
 # there (edge_cut.tcl), as wide as the main route's edge strips
-# (config_route.mk). A cut of 3.5 um (commit c0637b9) took the wires off
-# the three nets that run top-19's main route had dropped through V6 onto
-# the partitions' M6 straps 2.1 to 3.0 um inside the edges, and the round's
-# route put all three back there, with their V6 vias on the blockage.
-# Its results are published as 7_eco.*, and sign-off reads them.
+# (config_route.mk), and the nets with a V6 via inside a partition on
+# guides moved into the centre channel (edge_guides.tcl;
+# ECO_ROUTE_SETTINGS). The second round's results are published as 7_eco.*,
+# and sign-off reads them.
 tapir_fbc-eco: tapir_fbc-eco-first
 	@[ -n "$$STAMP_DRY" ] || for file in odb gds v def spef sdc; do \
-	  cp -p $(TOP_ROUND_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
+	  cp -p $(TOP_ROUND2_RESULTS)/6_final.$$file $(BUILD)/tapir_fbc/results/7_eco.$$file || exit 1; \
 	done
-	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=round REPORT_STEM=7_eco
+	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=round2 REPORT_STEM=7_eco
 
-# A second round on the first one's route (flow variant round2), with the
-# first round's settings of run top-18 and the changed nets estimated,
-# ran on run top-18 at commit f36adae, when the first round ran without
-# ECO_PARASITICS; it is no part of the flow.
+# The second round, on the first one's route and extraction (flow variant
+# round2), with the same settings: the first round's repair reads the nets
+# that it changes from placement estimates, and on run top-19 its hold
+# repair reached +10.0 ps on them where the route then read -25.5 ps
+# (build/signoff/t19_nomoves). The second round reads them extracted.
 tapir_fbc-eco-round2:
 	@$(MAKE) --no-print-directory tapir_fbc-eco-round2-repair
 	@$(MAKE) --no-print-directory tapir_fbc-eco-round2-route
 
 tapir_fbc-eco-round2-repair:
-	$(call eco_repair_stage,round2,$(TOP_ROUND_RESULTS),7_round2,ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
-	  ECO_PARASITICS=placement ECO_SETUP_REPAIR=0 \
-	  ECO_CLOCK_LOCAL="60 BUFx4_ASAP7_75t_L" ECO_PORT_DELAY="46.9 8 BUFx2_ASAP7_75t_R" ECO_INPUT_BUFFERS="10 20" \
-	  ECO_VT_SWAP="15 100" ECO_SETUP_MARGIN=10 HOLD_SLACK_MARGIN=10)
+	$(call eco_repair_stage,round2,$(TOP_ROUND_RESULTS),7_round2,$(ECO_ROUND_SETTINGS))
 
 tapir_fbc-eco-round2-route: ECO_ROUTE_END_ITERATION = 7
 tapir_fbc-eco-round2-route:
-	$(call eco_route_and_finish,round2,7_round2_route,7_round2_final,$(TOP_ROUND2_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=1.0)
+	$(call eco_route_and_finish,round2,7_round2_route,7_round2_final,$(TOP_ROUND2_RESULTS),$(TOP_FIX_ROUTE_THREADS),$(ECO_ROUTE_SETTINGS))
 
 # A trial of the round without the clock moves of port_clock.tcl
 # (ECO_CLOCK_MOVES=0; flow variant nomoves), from the same route and with
@@ -244,11 +249,11 @@ ECO_SOURCE ?= $(call results,tapir_fbc)
   tapir_fbc-eco-swap tapir_fbc-eco-clk3-repair tapir_fbc-eco-clk3-route tapir_fbc-eco-fix3-repair \
   tapir_fbc-eco-fix3-route
 tapir_fbc-eco-first: tapir_fbc-final
-	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_ROUND_RESULTS)/6_final.gds \
-	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_load.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/clock_fix.tcl flow/tapir_fbc/port_buffers.tcl flow/tapir_fbc/eco_swap.tcl flow/tapir_fbc/vt_swap.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
+	@scripts/flow/stamp $(STAMPS)/tapir_fbc.eco $(TOP_ROUND2_RESULTS)/6_final.gds \
+	  -- $(STAMPS)/tapir_fbc.final flow/tapir_fbc/eco.tcl flow/tapir_fbc/eco_load.tcl flow/tapir_fbc/eco_route.tcl flow/tapir_fbc/edge_cut.tcl flow/tapir_fbc/edge_guides.tcl flow/tapir_fbc/clock_fix.tcl flow/tapir_fbc/port_buffers.tcl flow/tapir_fbc/path_pull.tcl flow/tapir_fbc/trunk_split.tcl flow/tapir_fbc/eco_swap.tcl flow/tapir_fbc/vt_swap.tcl flow/tapir_fbc/port_clock.tcl scripts/flow/port_registers.tcl scripts/flow/clock_arrival.tcl flow/tapir_fbc/config.mk flow/tapir_fbc/config_route.mk \
 	     flow/tapir_fbc/grt_layers.tcl flow/tapir_fbc/grt_layers_after.tcl flow/tapir_fbc/rc.tcl flow/lib/rc.tcl $(TOP_SDCS) \
 	     constraints/tapir_fbc.release.sdc flow/tapir_fbc/rules.mk \
-	  -- $(MAKE) --no-print-directory tapir_fbc-eco-round
+	  -- $(MAKE) --no-print-directory tapir_fbc-eco-round tapir_fbc-eco-round2
 
 # A repair part of the ECO round (eco.tcl): flow variant, source results,
 # log stem, eco.tcl's settings. Its result is the repaired database that
@@ -266,18 +271,22 @@ tapir_fbc-eco-round:
 	@$(MAKE) --no-print-directory tapir_fbc-eco-round-repair
 	@$(MAKE) --no-print-directory tapir_fbc-eco-round-route
 
+ECO_ROUND_SETTINGS = ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
+  ECO_PARASITICS=placement ECO_SETUP_REPAIR=0 ECO_KEEP_LAYER=M7 ECO_CLOCK_MOVES=0 \
+  ECO_CLOCK_LOCAL="60 BUFx4_ASAP7_75t_L" ECO_PORT_DELAY="46.9 8 BUFx2_ASAP7_75t_R" ECO_INPUT_BUFFERS="10 20" \
+  ECO_PATH_PULL="0 10 20" ECO_TRUNK_SPLIT="290 BUFx12f_ASAP7_75t_R" \
+  ECO_VT_SWAP="15 100" ECO_SETUP_MARGIN=10 HOLD_SLACK_MARGIN=10
+
 tapir_fbc-eco-round-repair:
-	$(call eco_repair_stage,round,$(ECO_SOURCE),7_round,ECO_EXTRA_SDC=constraints/tapir_fbc.release.sdc \
-	  ECO_PARASITICS=placement ECO_SETUP_REPAIR=0 ECO_KEEP_LAYER=M7 \
-	  ECO_CLOCK_LOCAL="60 BUFx4_ASAP7_75t_L" ECO_PORT_DELAY="46.9 8 BUFx2_ASAP7_75t_R" ECO_INPUT_BUFFERS="10 20" \
-	  ECO_VT_SWAP="15 100" ECO_SETUP_MARGIN=10 HOLD_SLACK_MARGIN=10)
+	$(call eco_repair_stage,round,$(ECO_SOURCE),7_round,$(ECO_ROUND_SETTINGS))
 
 # The round's route stops after its eighth round (iterations 0 to 7): in
 # run top-16's last fix stage the rounds after the sixth took 36 violations
 # to 31, and in run top-18's main route the fifth and sixth both left 56.
+ECO_ROUTE_SETTINGS = ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=2.0 ECO_ROUTE_EDGE_GUIDES=6.0
 tapir_fbc-eco-round-route: ECO_ROUTE_END_ITERATION = 7
 tapir_fbc-eco-round-route:
-	$(call eco_route_and_finish,round,7_round_route,7_round_final,$(TOP_ROUND_RESULTS),$(TOP_FIX_ROUTE_THREADS),ECO_ROUTE_SCOPE=touched ECO_ROUTE_SCAN_REACH=3 ECO_ROUTE_EDGE_CUT=2.0)
+	$(call eco_route_and_finish,round,7_round_route,7_round_final,$(TOP_ROUND_RESULTS),$(TOP_FIX_ROUTE_THREADS),$(ECO_ROUTE_SETTINGS))
 
 # The round of runs top-14 to top-16 (commit 8942b51). The parts can be run
 # apart, each from the last one's database.
