@@ -19,17 +19,17 @@
 #
 # eco_edge_guides finds every signal net with a V6 via inside a hardened
 # block (whose obstructions cover M1 to M6, so that no signal via may land
-# there), takes its wire off, and gives each of its M6 and M7 guide boxes
-# that overlaps a block and lies within reach (um) of the centre channel
-# an M5 and an M6 box across the channel's width over the same y range in
-# place of it (FLW-0927). The net is then routed again with the nets that
+# there), takes its wire off, and puts its M6 and M7 guide boxes that
+# overlap a block and lie within reach (um) of the centre channel on one
+# M5 column in the channel over the same y range, with an M6 row across
+# the channel at each end, in the global router's form (guides.tcl;
+# FLW-0927). The net is then routed again with the nets that
 # the round touched. A net with such a box farther from the channel is
 # reported and left as it was (FLW-0928). Returns the names of the nets.
+source flow/tapir_fbc/guides.tcl
+
 proc eco_edge_guides {block reach} {
-  set tech [[$block getDataBase] getTech]
   set dbu [$block getDbUnitsPerMicron]
-  set m5 [$tech findLayer M5]
-  set m6 [$tech findLayer M6]
   set blocks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -83,49 +83,56 @@ proc eco_edge_guides {block reach} {
     }
   }
 
+  set step [eco_gcell_step $block]
+  set gx0 [eco_gcell_up $x0 $step]
+  set gx1 [eco_gcell_down $x1 $step]
+  set columns [expr {($gx1 - $gx0) / $step}]
   set moved {}
   foreach net $found {
     set keep {}
-    set add {}
+    set low {}
+    set high {}
     set far 0
     foreach guide [$net getGuides] {
       set layer [$guide getLayer]
       set box [$guide getBox]
-      set gx1 [$box xMin]
       set gy1 [$box yMin]
-      set gx2 [$box xMax]
       set gy2 [$box yMax]
       set inside 0
       foreach b $blocks {
         lassign $b bx1 by1 bx2 by2
-        if {$gx1 < $bx2 && $gx2 > $bx1 && $gy1 < $by2 && $gy2 > $by1} {
+        if {[$box xMin] < $bx2 && [$box xMax] > $bx1 && $gy1 < $by2 && $gy2 > $by1} {
           set inside 1
           break
         }
       }
       if {[$layer getName] ni {M6 M7} || !$inside} {
-        lappend keep [list $layer $gx1 $gy1 $gx2 $gy2]
-      } elseif {$gx2 >= $x0 - $r && $gx1 <= $x1 + $r} {
-        lappend add [list $m5 $x0 $gy1 $x1 $gy2] [list $m6 $x0 $gy1 $x1 $gy2]
+        lappend keep [list [$layer getName] [$box xMin] $gy1 [$box xMax] $gy2]
+      } elseif {[$box xMax] >= $x0 - $r && [$box xMin] <= $x1 + $r} {
+        set low [expr {$low eq "" ? $gy1 : min($low, $gy1)}]
+        set high [expr {$high eq "" ? $gy2 : max($high, $gy2)}]
       } else {
-        lappend keep [list $layer $gx1 $gy1 $gx2 $gy2]
+        lappend keep [list [$layer getName] [$box xMin] $gy1 [$box xMax] $gy2]
         set far 1
       }
     }
-    if {$far || ![llength $add]} {
+    if {$far || $low eq ""} {
       utl::warn FLW 928 "[$net getName] has a V6 via inside a partition away from the centre channel; its guides are left as they were."
       continue
     }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    foreach box [concat $keep $add] {
-      lassign $box layer gx1 gy1 gx2 gy2
-      odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx1 $gy1 $gx2 $gy2] 0
-    }
+    # One M5 column in the channel, a few gcells apart from net to net
+    # about the channel's middle, and an M6 row across the channel at
+    # each end of it
+    set index [llength $moved]
+    set offset [expr {($index % 2 ? -1 : 1) * (($index + 1) / 2) * 3}]
+    set column [expr {$gx0 + (($columns / 2 + $offset) % $columns) * $step}]
+    lappend keep [eco_guide_run $block M5 $column $low $column [expr {$high - 1}]]
+    lappend keep [eco_guide_run $block M6 $gx0 $low [expr {$gx1 - 1}] $low]
+    lappend keep [eco_guide_run $block M6 $gx0 [expr {$high - 1}] [expr {$gx1 - 1}] [expr {$high - 1}]]
+    eco_guides_set $net $keep
     odb::dbWire_destroy [$net getWire]
-    utl::info FLW 927 [format "%s: V6 via inside a partition; %d of its M6 and M7 guide boxes moved into the centre channel on M5 and M6." \
-      [$net getName] [expr {[llength $add] / 2}]]
+    utl::info FLW 927 [format "%s: V6 via inside a partition; its M6 and M7 guides over the partition from y %.2f to %.2f um moved to an M5 column at x %.2f um in the centre channel." \
+      [$net getName] [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] [expr {$column / double($dbu)}]]
     lappend moved [$net getName]
   }
   return $moved

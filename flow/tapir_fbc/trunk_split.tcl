@@ -26,10 +26,12 @@
 #   beside the driver, driving every load.
 # Each split is returned with the net's guides from before it, and
 # eco_trunk_guides gives both nets those guides again, cut at the channel,
-# with a box on every layer from M1 to M7 around the buffer and the track
-# (FLW-0958), once the incremental global route has ended: so the detailed
-# router keeps both halves on the old wire's M7 track. Nets that fit neither
-# case are named (FLW-0958).
+# with runs on every layer from M1 to M7 through the buffer's and the
+# track's gcells across the channel (FLW-0958), once the incremental global
+# route has ended: so the detailed router keeps both halves on the old
+# wire's M7 track. Nets that fit neither case are named (FLW-0958).
+source flow/tapir_fbc/guides.tcl
+
 proc eco_trunk_split {nets limit cell} {
   set block [ord::get_db_block]
   set tech [[$block getDataBase] getTech]
@@ -203,37 +205,48 @@ proc eco_trunk_track {net} {
   return $best
 }
 
-# The split nets' guides: the old net's guides cut at the channel, and a
-# box on M1 to M7 over the channel around the buffer and the track
+# The split nets' guides, in the global router's form (guides.tcl): the old
+# net's guides cut at the channel's gcells, and runs on M1 to M7 through the
+# buffer's gcell and the track's, across the channel
 proc eco_trunk_guides {splits} {
   set block [ord::get_db_block]
-  set tech [[$block getDataBase] getTech]
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {1 * $dbu}]
+  set step [eco_gcell_step $block]
   foreach split $splits {
     lassign $split name near far mode track channel dy guides
     lassign $channel c0 c1
     set box [[$block findInst $name] getBBox]
-    set x0 [expr {min([$box xMin], $track) - $margin}]
-    set x1 [expr {max([$box xMax], $track) + $margin}]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    set low [eco_gcell_down [expr {min($c0, $by)}] $step]
+    set high [expr {[eco_gcell_up [expr {max($c1, $by + 1)}] $step] - 1}]
     set stack {}
     foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-      lappend stack [list $layer $x0 [expr {min($c0, [$box yMin])}] $x1 [expr {max($c1, [$box yMax])}]]
+      foreach x [list $bx $track] {
+        lappend stack [eco_guide_run $block $layer $x $low $x $high]
+      }
+      lappend stack [eco_guide_run $block $layer $bx $by $track $by]
+    }
+    # Vertical runs above came out one gcell across at x, horizontal ones
+    # one gcell high at the low or by row; rows at both channel ends too
+    foreach layer {M2 M4 M6} {
+      lappend stack [eco_guide_run $block $layer $bx $low $track $low]
+      lappend stack [eco_guide_run $block $layer $bx $high $track $high]
     }
     if {$mode eq "channel"} {
-      set cy [expr {($c0 + $c1) / 2}]
+      set cut_low [eco_gcell_down $c0 $step]
+      set cut_high [eco_gcell_up $c1 $step]
       set near_boxes $stack
       set far_boxes $stack
       foreach guide $guides {
         lassign $guide layer gx0 gy0 gx1 gy1
         # The driver's side keeps the guides up to the channel's far edge,
         # the far side from its near edge
-        if {$dy > $cy} {
-          set near_cut [list $gx0 [expr {max($gy0, $c0)}] $gx1 $gy1]
-          set far_cut [list $gx0 $gy0 $gx1 [expr {min($gy1, $c1)}]]
+        if {$dy > ($c0 + $c1) / 2} {
+          set near_cut [list $gx0 [expr {max($gy0, $cut_low)}] $gx1 $gy1]
+          set far_cut [list $gx0 $gy0 $gx1 [expr {min($gy1, $cut_high)}]]
         } else {
-          set near_cut [list $gx0 $gy0 $gx1 [expr {min($gy1, $c1)}]]
-          set far_cut [list $gx0 [expr {max($gy0, $c0)}] $gx1 $gy1]
+          set near_cut [list $gx0 $gy0 $gx1 [expr {min($gy1, $cut_high)}]]
+          set far_cut [list $gx0 [expr {max($gy0, $cut_low)}] $gx1 $gy1]
         }
         if {[lindex $near_cut 3] > [lindex $near_cut 1]} {
           lappend near_boxes [list $layer {*}$near_cut]
@@ -244,19 +257,10 @@ proc eco_trunk_guides {splits} {
       }
     } else {
       set near_boxes $stack
-      set far_boxes [concat $stack [lmap guide $guides {set guide}]]
+      set far_boxes [concat $stack $guides]
     }
-    foreach {net_name boxes} [list $near $near_boxes $far $far_boxes] {
-      set net [$block findNet $net_name]
-      foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-      }
-      foreach guide $boxes {
-        lassign $guide layer gx0 gy0 gx1 gy1
-        set tech_layer [$tech findLayer $layer]
-        odb::dbGuide_create $net $tech_layer $tech_layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
-      }
-    }
+    eco_guides_set [$block findNet $near] $near_boxes
+    eco_guides_set [$block findNet $far] $far_boxes
   }
   utl::info FLW 958 "Guides of [llength $splits] split nets set on their old tracks."
 }
