@@ -211,8 +211,13 @@ proc eco_port_delay {limit margin buffer_cell {local_cell BUFx4_ASAP7_75t_L}} {
       $clk disconnect
       $clk connect $net
     }
-    $buffer setOrient [[$block findInst [lindex $members 0 0]] getOrient]
-    $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+    set place [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+    set orient [[$block findInst [lindex $members 0 0]] getOrient]
+    if {[info exists ::env(ECO_PORT_EARLY_AT)] && $::env(ECO_PORT_EARLY_AT) eq "tap"} {
+      lassign [eco_port_early_tap $parent $place $leaf] place orient
+    }
+    $buffer setOrient $orient
+    $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     eco_estimate [list $parent]
     incr locals
@@ -264,6 +269,42 @@ proc eco_port_delay {limit margin buffer_cell {local_cell BUFx4_ASAP7_75t_L}} {
     }
   }
   return $added
+}
+
+# Where a late port registers' clock buffer goes with ECO_PORT_EARLY_AT=tap:
+# beside the load of the feeding net nearest the registers, other than
+# their old leaf's buffer and the round's own buffers, so that the feeding
+# net gains no branch and the new buffer drives the way to the registers.
+# In round C on run top-19, port_early_4 stood beside u_write.axi_bready at
+# the end of a 40 um branch of clknet_2_3_1_clk_core_regs (24 loads, 82.1
+# fF), its output came 91.8 ps after the net's driver at FF, and sign-off
+# read the register 80.1 ps late at SS (build/signoff/t19_roundC), where the
+# round's estimate had read 32.2 ps. Returns the place and orientation.
+proc eco_port_early_tap {parent centroid leaf} {
+  lassign $centroid cx cy
+  set best {}
+  set best_distance {}
+  set old_driver [[$leaf getFirstOutput] getInst]
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst getName] eq [$old_driver getName] || [string match port_early_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $cx) + abs([$box yMin] - $cy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    return [list $centroid R0]
+  }
+  set box [$best getBBox]
+  return [list [list [$box xMax] [$box yMin]] [$best getOrient]]
 }
 
 # A long clock net split at its loads, with its latency kept

@@ -28,7 +28,7 @@ set block [ord::get_db_block]
 if {[env_var_exists_and_non_empty ECO_ROUTE_EDGE_GUIDES]} {
   source flow/tapir_fbc/edge_guides.tcl
   set edge_nets [eco_edge_guides $block $::env(ECO_ROUTE_EDGE_GUIDES)]
-  utl::info FLW 929 "[llength $edge_nets] nets with a V6 via inside a partition routed again in the centre channel."
+  utl::info FLW 929 "[llength $edge_nets] nets with a V6 via inside a partition routed again."
 }
 
 set scope $::env(ECO_ROUTE_SCOPE)

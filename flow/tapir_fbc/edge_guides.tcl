@@ -24,8 +24,11 @@
 # M5 column in the channel over the same y range, with an M6 row across
 # the channel at each end, in the global router's form (guides.tcl;
 # FLW-0927). The net is then routed again with the nets that
-# the round touched. A net with such a box farther from the channel is
-# reported and left as it was (FLW-0928). Returns the names of the nets.
+# the round touched. A net with such a box farther from the channel keeps
+# its guides and is routed again on them (FLW-0928): in run top-19's first
+# round at commit 82c0034 the route's last three violations were one M6
+# jog of 64 nm between two M7 tracks of trunk_split_163_net over u_dec2,
+# 16 um from the channel. Returns the names of the nets routed again.
 source flow/tapir_fbc/guides.tcl
 
 proc eco_edge_guides {block reach} {
@@ -117,7 +120,9 @@ proc eco_edge_guides {block reach} {
       }
     }
     if {$far || $low eq ""} {
-      utl::warn FLW 928 "[$net getName] has a V6 via inside a partition away from the centre channel; its guides are left as they were."
+      odb::dbWire_destroy [$net getWire]
+      utl::warn FLW 928 "[$net getName] has a V6 via inside a partition away from the centre channel: routed again on its own guides."
+      lappend moved [$net getName]
       continue
     }
     # One M5 column in the channel, a few gcells apart from net to net

@@ -193,6 +193,21 @@ tapir_fbc-eco-round2-route: ECO_ROUTE_END_ITERATION = 7
 tapir_fbc-eco-round2-route:
 	$(call eco_route_and_finish,round2,7_round2_route,7_round2_final,$(TOP_ROUND2_RESULTS),$(TOP_FIX_ROUTE_THREADS),$(ECO_ROUTE_SETTINGS))
 
+# A third round on the second one's route (flow variant round3), with the
+# late port registers' clock buffers beside the feeding net's nearest load
+# (ECO_PORT_EARLY_AT=tap, clock_fix.tcl) in place of the registers'
+# centroid: in round C on run top-19, u_write.axi_bready's buffer at the
+# end of a 40 um branch of clknet_2_3_1_clk_core_regs left it 80.1 ps late
+# at SS (build/signoff/t19_roundC). A trial: its result stays in its own
+# folder, for sign-off with -D results=build/flow/results/asap7/tapir_fbc/round3
+# -D stage=6_final.
+TOP_ROUND3_RESULTS = $(BUILD)/results/asap7/tapir_fbc/round3
+.PHONY: tapir_fbc-eco-round3-trial
+tapir_fbc-eco-round3-trial: ECO_ROUTE_END_ITERATION = 7
+tapir_fbc-eco-round3-trial:
+	$(call eco_repair_stage,round3,$(TOP_ROUND2_RESULTS),7_round3,$(ECO_ROUND_SETTINGS) ECO_PORT_EARLY_AT=tap)
+	$(call eco_route_and_finish,round3,7_round3_route,7_round3_final,$(TOP_ROUND3_RESULTS),$(TOP_FIX_ROUTE_THREADS),$(ECO_ROUTE_SETTINGS))
+
 # A trial of the round without the clock moves of port_clock.tcl
 # (ECO_CLOCK_MOVES=0; flow variant nomoves), from the same route and with
 # the round's other settings. On run top-19's round at commit 977fa58 the
