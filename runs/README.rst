@@ -316,3 +316,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 20 router violations
      - 45,385 cells after ECO round B (43,499 routed before it), 72% utilization
      - tapir_fbc_19_leaf_chains.rst
+   * - top-19, rounds C and D
+     - tapir_fbc
+     - two ECO rounds on run top-19's main route without the gate and leaf moves (commits 6561c74 and 82c0034): late port registers on clock buffers of their own, path pulls, 202 trunk splits, the three edge nets on centre-channel guides; round C routed to 3 router violations (one M6 jog), sign-off's ``--only`` timing on it, build/signoff/t19_roundC: setup −61.0 ps (15 endpoints), hold −39.4 ps at FF (136), slew on 11 pins, port register skew 80.1 ps (``u_write.axi_bready``); round D's repair read −16.92 ps and +10.03 ps on its estimate and its route reached 3 violations; the build folder was lost before round D's final report and before any sign-off of it
+     - −61.0 (sign-off ``--only``, round C)
+     - −267.4 (15 endpoints)
+     - −39.4 (FF, 136 endpoints)
+     - —
+     - 3 router violations (round C)
+     - not recorded
+     - tapir_fbc_19_rounds_cd.rst

@@ -44,10 +44,12 @@ TOP_PARTITION ?= fbc_dec-views
 # black box there
 TOP_RTL_FILES = $(filter-out $(RTL_DIR)/fbc_dec%.sv $(RTL_DIR)/fbc_pbuf_ram.sv,$(RTL_FILES))
 
+# 1_synth.odb holds the partition's LEF abstract as synthesis read it, and
+# the floorplan builds on that copy, so the abstract is an input here
 tapir_fbc-synth: $(TOP_PARTITION)
 	@rm -f $(call results,tapir_fbc)/clock_period.txt
 	@scripts/flow/stamp $(STAMPS)/tapir_fbc.synth $(call results,tapir_fbc)/1_synth.odb \
-	  -- $(TOP_RTL_FILES) flow/tapir_fbc/config.mk $(TOP_SDCS) \
+	  -- $(TOP_RTL_FILES) flow/tapir_fbc/config.mk $(TOP_SDCS) $(FBC_DEC_VIEW_DIR)/fbc_dec.lef \
 	  -- $(call orfs,tapir_fbc) NUM_CORES=$(TOP_THREADS) do-yosys-canonicalize do-yosys do-1_synth
 	@$(call publish,tapir_fbc,1_2_yosys.v,1_synth.v)
 
