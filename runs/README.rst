@@ -326,3 +326,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 3 router violations (round C)
      - not recorded
      - tapir_fbc_19_rounds_cd.rst
+   * - top-20
+     - both
+     - every level again from an empty folder (partition: ``SIGNOFF PASS fbc_dec``, run dec-10's figures); the top's synthesis stamp now names the partition's abstract (commit 2095b3a), after a first build on the early abstract was stopped; the top repeats run top-19 through ECO round C; whole sign-off on round C, build/signoff/t20_roundC: ``SIGNOFF OPEN``, 23 checks pass (the deck among them), setup −61.0 ps, hold −39.4 ps (136), slew on 11 pins, port register skew 80.1 ps, one LVS short and three router violations on ``trunk_split_163_net``, 242.08 mW, figures recorded in runs/signoff.csv; IR stand-in and scan shift pass, flat timing fails (−61.0 ps, −39.4 ps, −7.2 ps into ``u_dec6``); round D stopped at its repair
+     - −61.0 (sign-off, after ECO round C)
+     - −267.4 (15 endpoints)
+     - −39.4 (FF, 136 endpoints)
+     - 302
+     - 3 router violations
+     - 939,748 um of wire
+     - tapir_fbc_20_rebuild.rst

@@ -18,16 +18,16 @@ fbc_dec,wire_length_um,275742
 tapir_fbc,bench_raw_sb_cycles,103.25
 tapir_fbc,bench_sb_cycles,64
 tapir_fbc,bench_wb_sb_cycles,64
-tapir_fbc,cell_area_um2,7864.19
+tapir_fbc,cell_area_um2,7931.86
 tapir_fbc,core_area_um2,176956
 tapir_fbc,die_area_um2,178806
 tapir_fbc,excepted_endpoints,324
 tapir_fbc,exceptions,20
-tapir_fbc,hold_slack_ns,-0.070623
+tapir_fbc,hold_slack_ns,-0.042139
 tapir_fbc,max_delays_ns,0.9375
 tapir_fbc,period_ns,0.9375
-tapir_fbc,power_mw,242.054
-tapir_fbc,setup_slack_ns,-0.053661
+tapir_fbc,power_mw,242.075
+tapir_fbc,setup_slack_ns,-0.060956
 tapir_fbc,synth_cells,29950
 tapir_fbc,timed_endpoints,45874
-tapir_fbc,wire_length_um,935272
+tapir_fbc,wire_length_um,939748

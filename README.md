@@ -2,11 +2,11 @@
 
 Tapir-FBC is the lossless framebuffer compression codec of a mobile application processor's display path, in ASAP7 at 1066.7 MHz. It decodes eight compressed display layers for the compositor and encodes one writeback surface, through one 256-bit AXI4 master. It is built as eight copies of one hardened layer decoder partition (`fbc_dec`) and a top level (`tapir_fbc`) with the AXI master, the read arbiter and return distribution, the writeback encoder, the link slices and a register port.
 
-![The routed top level after its ECO round: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the global route's over-capacity gcells marked on the rows' north edges](runs/img/tapir_fbc_19_eco.png)
+![The routed top level after ECO round C: eight partitions in two columns, the north strip with the writeback encoder in its east part, the east strip with the links, the south strip and the keep-out at the southwest corner, the global route's over-capacity gcells marked on the rows' north edges](runs/img/tapir_fbc_20_round_c.png)
 
-The routed top level on the RTL of commit 5da1df6, after its ECO round (run top-19, round B, build/flow, `7_eco.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 20 violations, which the ECO round's route leaves as they were, are too small to show; they lie at three places near y = 290 um on the centre channel's edges, at `u_dec1`'s east edge and `u_dec0`'s west edge. The top's clock nets are routed at the default width and spacing, without the clock tree's double-spacing rule, in the main route and in every ECO route (`grt_layers.tcl`). With overflow left, the global router drops the rule from one congested clock net at a time and starts its rounds again, and with 191 nets carrying it, build/t6 had run four sets of ten rounds after an hour. No check computes crosstalk on these nets.
+The routed top level on the RTL of commit 5da1df6, after ECO round C (run top-20, build/flow, flow variant round, `6_final.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 3 violations after round C are too small to show; they are one 64 nm M6 jog of `trunk_split_163_net`, with its V6 via, over `u_dec2` at (254.1, 191.5) um. The top's clock nets are routed at the default width and spacing, without the clock tree's double-spacing rule, in the main route and in every ECO route (`grt_layers.tcl`). With overflow left, the global router drops the rule from one congested clock net at a time and starts its rounds again, and with 191 nets carrying it, build/t6 had run four sets of ten rounds after an hour. No check computes crosstalk on these nets.
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit 5da1df6, where the register port, the register block and the `cfg_` chain's stages take their resets through a flop of their own clock, so that an asynchronously asserted reset never reaches a crossing between edges (Tapir-FBC specification, Resets; `scripts/resets/run`). The partition's RTL is unchanged by it. Run top-18's layouts were lost with the machine that held its build folder, and every level was built again from an empty one as run top-19 (runs/tapir_fbc_19_leaf_chains.rst). The partition, routed to GDS and through two ECO rounds, passes its whole sign-off again: `SIGNOFF PASS fbc_dec`, with run dec-10's figures in runs/signoff.csv (build/signoff/fbc_dec), an estimate, since the SRAMs in it have a typical-only view. The top is routed to GDS with three changes to its flow: the tree stage feeds each late register leaf through a repeater chain of its own (`leaf_chain.tcl`), the route closes M7 and V6 2.0 um inside the partitions' east and west edges, and the ECO round is one round that estimates the nets it changes, keeps its slew repair off the trunks over the partitions (nets with M7 wire) and moves late port registers up their tree. Its whole sign-off after the round (round B, build/signoff/t19_whole) gives `SIGNOFF OPEN tapir_fbc`: 23 checks pass, the deck, the RTL match, equivalence, crossings and the gate simulation among them, and six are open on the pending list: setup misses by 53.7 ps at SS on 6 endpoints, hold by 70.6 ps at FF on 294, slew on 288 pins, port register skew reads 68.0 ps and one moved clock pin 257.9 ps of clock slew, LVS traces two shorts and the routing check the router's 20 shorts at the centre channel's edges, where the main route left three north-south nets on the partitions' supply straps, and sign-off's IR reads its `tool:` figures. Its figures are recorded in runs/signoff.csv. The round's clock moves read well on the placement estimates of the moved clock nets and not on the route, which is where most of its hold and skew misses come from (runs/tapir_fbc_19_leaf_chains.rst). On the old RTL (commit ac8d381) the top was routed to GDS and through a longer ECO round (runs top-14 to top-16), and its last whole sign-off with the deck gave `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v); run top-18's whole sign-off on the new RTL gave `SIGNOFF FAIL tapir_fbc` with 23 checks passing, the deck among them, and `record` failing (build/signoff/t18_whole).
+The design is **not signed off**. RTL freeze is declared at the RTL of commit 5da1df6, where the register port, the register block and the `cfg_` chain's stages take their resets through a flop of their own clock, so that an asynchronously asserted reset never reaches a crossing between edges (Tapir-FBC specification, Resets; `scripts/resets/run`). The partition's RTL is unchanged by it. Run top-18's layouts, and later run top-19's with its ECO rounds, were lost with their build folders, and every level was built again from an empty one as run top-19 (runs/tapir_fbc_19_leaf_chains.rst) and run top-20 (runs/tapir_fbc_20_rebuild.rst), which repeats run top-19's figures through ECO round C. The partition, routed to GDS and through two ECO rounds, passes its whole sign-off again: `SIGNOFF PASS fbc_dec`, with run dec-10's figures in runs/signoff.csv (build/signoff/fbc_dec), an estimate, since the SRAMs in it have a typical-only view. The top is routed to GDS with three changes to its flow: the tree stage feeds each late register leaf through a repeater chain of its own (`leaf_chain.tcl`), the route closes M7 and V6 2.0 um inside the partitions' east and west edges, and the ECO is two rounds (C and D) without clock gate or leaf moves, with late port registers on clock buffers of their own, path pulls, trunk splits on the wires over the partitions and the centre-channel guides for the nets that the main route took through V6 into a partition (runs/tapir_fbc_19_rounds_cd.rst). The last finished layout is round C's (run top-20, flow variant round, at commit 2095b3a); round D, whose result the flow publishes as `7_eco`, has not run to its end on any build. The whole sign-off on round C (build/signoff/t20_roundC) gives `SIGNOFF OPEN tapir_fbc`: 23 checks pass, the deck, the RTL match, equivalence, crossings and the gate simulation among them, and six are open on the pending list: setup misses by 61.0 ps at SS on 15 endpoints, hold by 39.4 ps at FF on 136 (42.1 ps in shift), slew on 11 pins, port register skew reads 80.1 ps on `u_write.axi_bready`, LVS traces one short and the routing check three violations, all on the jog of `trunk_split_163_net`, and sign-off's IR reads its `tool:` figures. Its figures are recorded in runs/signoff.csv, in place of round B's. On the old RTL (commit ac8d381) the top was routed to GDS and through a longer ECO round (runs top-14 to top-16), and its last whole sign-off with the deck gave `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v); run top-18's whole sign-off on the new RTL gave `SIGNOFF FAIL tapir_fbc` with 23 checks passing, the deck among them, and `record` failing (build/signoff/t18_whole).
 
 ## Targets and results
 
@@ -35,14 +35,14 @@ The figures come from the runs named in the last column (records in runs/). Runs
 | Partition data slew | 320 ps | (estimate) 0 pins over, worst 317.3 ps at SS (22 pins, worst 601.5 ps, after the first ECO round) | sign-off, runs dec-8 and dec-10 |
 | Top setup and hold after the clock tree | 0 ps | run top-19, with the late register leaves on repeater chains of their own (`leaf_chain.tcl`): setup −63.8 ps (5 endpoints, the W slice's skid gate enable behind `axi_wready`) and hold +5.0 ps with 3,696 hold buffers in the stage's own repair; no port register beyond 46.9 ps of the registers' mean on the estimate (worst +38.4 ps at SS, +27.8 ps at FF), insertion spread 203.6 ps at SS (build/flow, `4_cts_clock.rpt`). Run top-18, on the RTL of commit 5da1df6: setup −82.3 ps (12 endpoints, the worst `u_wb_encoder.u_writer.lead[3]`) and hold −0.6 ps with 3,941 hold buffers, in the stage's own repair on placement estimates; run top-17, before the port buffers were held in their strips: −124.3 ps on `scan_out[0]`, whose port buffer lay in the centre channel, and +5.0 ps with 3,815. On the old RTL (run top-12): −1.5 ps and +5.0 ps, 4,235 hold buffers | runs top-19, top-18, top-17 and top-12 (build/flow) |
 | Top global route | no overflow | run top-19, with M7 and V6 closed 2.0 um inside the partitions' east and west edges (`grt_edge.tcl`) and the leaf chains: 302 overflows (M7 151, M4 96, M6 27, M5 23, M3 5) and 1,026,676 um; setup +45.1 ps and hold −54.3 ps on the global route's estimates. Run top-18, on the RTL of commit 5da1df6, with the port buffers held in their ports' strips in global placement (`port_groups.tcl`): 273 overflows (M7 127, M4 105, M5 21, M6 16), all on the rows' north edges and in the centre channel, and 1,022,216 um of wire; run top-17 before that: 1,270 overflows (M6 785, a cluster down `u_dec0`'s east edge) and 1,335,955 um; on the old RTL, run top-12: 248 and 1,052,906 um. M7 over the partitions is given its real capacity (`grt_layers.tcl`); the same tree without that gave 851 overflows on the old RTL (build/v12g) | runs top-19, top-18, top-17 and top-12 |
-| Top detailed route | clean | run top-19 after its ECO round (round B, `7_eco`): the route's 20 violations, which the round's route of the touched nets leaves as they were (round A, with a 3.5 um V6 blockage at the edges, ended with 42: the same three nets back on the straps and four new nets beside them); sign-off's routing check on round B (build/signoff/t19_whole) reads 3 shorts each on M2 to M5 and 10 on M6 with the partitions' obstruction, and 3 V6 vias on the supplies; 935,272 um. Before the round (`6_final`): 20 violations after sixteen rounds, all shorts at three places on the centre channel's edges (`u_dec1`'s east, `u_dec0`'s west), stacks from M2 to M6 inside the partitions' obstruction and M6 over their supply straps, reached through V6 vias 2.1 to 3.0 um inside the edges, beyond the strips (sign-off's routing check, build/signoff/t19_route); 934,068 um (build/flow, `5_route_drc.rpt`). Earlier: run top-18 after its ECO round (`7_eco`): 39 violations after the round's route of the touched nets (26 shorts, 12 V6 cut shorts on the stage's edge blockage and one M6 spacing, all at the partitions' east and west edges), 939,443 um of wire; before the round: 38 after sixteen rounds, 933,383 um; sign-off's routing check has not run on either. On the old RTL, after its ECO round (run top-16): 31 violations, and sign-off's check read 18 markers and 7 traced shorts | sign-off, runs top-19 (build/signoff/t19_whole), top-18 (build/flow, `eco_route_drc.rpt`, `5_route_drc.rpt`) and top-16 |
-| Top routed setup and hold | 0 ps | (estimate) run top-19 after its ECO round (round B, `7_eco`, whole sign-off, build/signoff/t19_whole): setup −53.7 ps at SS (6 endpoints, `u_wb_encoder.run` into the writer's beat slot 1 gate enable); hold −42.8, −49.9 and −70.6 ps at SS, TT and FF (294 endpoints at FF, the worst `u_reg_block.command_addr[7]` into `layer_select[7]`), where the round's clock moves, read on placement estimates of the moved clock nets, clock the captures 100 to 160 ps after their launches on the route; round A (commit c0637b9, `--only`, build/signoff/t19_roundA): setup −360.7 ps, where its slew repair's repeaters on two return trunks were routed on low metal. Before the round (`6_final`, sign-off with `--only`, build/signoff/t19_route): setup −36.7 ps at SS (11 endpoints); hold −43.5, −55.6 and −65.4 ps at SS, TT and FF (358 endpoints at FF); removal −8.8 ps at FF and −10.7 ps in shift. Earlier: run top-18 after its ECO round (`7_eco`, sign-off with `--only`, build/signoff/t18_eco): setup −191.0 ps at SS (79 endpoints; the five worst on the return trunks into `u_dec6` and `u_dec4`, where the round's slew repair put a BUFx2 in a trunk's long wire); hold −14.6, −40.2 and −59.3 ps at SS, TT and FF (336 endpoints at FF; the five worst from `u_dec2`'s `cfg_rdata` into its `cfg_` stage), about the same in shift; removal met. Before the round (`6_final`, build/signoff/t18_route): setup −101.4 ps (74 endpoints), hold −63.0 ps at FF (1,046 endpoints), removal −13.8 ps in shift. On the old RTL after its ECO round (run top-16): setup −4.3 ps at SS on one clock gate enable behind `axi_wready`, hold met at every corner | sign-off, runs top-19, top-18 (`--only`) and top-16 (`--only`) |
-| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | (estimate) run top-19 after its ECO round (round B, build/signoff/t19_whole): slew over on 288 pins at SS, 58 at TT and 48 at FF (worst `wire2555/A` 574.2 ps, a trunk wire that the round keeps from its slew repair); port register skew 68.0 ps at SS (74 registers, worst `u_write.b_valid` on a leaf that the round moved), 55.6 ps at TT and 60.1 ps at FF (`u_write.axi_bready`); clock slew 257.9 ps at TT on `u_write.axi_bready`'s clock pin, which the round hung straight on a tree net 40 um away. Before the round (build/signoff/t19_route): slew over on 375 pins at SS, 64 at TT and 51 at FF (worst `wire2555/A` 605.4 ps); port register skew 87.2 ps at SS (11 registers), 75.2 ps at TT and 68.7 ps at FF, the worst `u_write.axi_bready`, with the link slices no longer among them; clock slew 74.6 ps at TT on one pin. Earlier: run top-18 after its ECO round (build/signoff/t18_eco): slew over on 140 pins at SS, 82 at TT and 70 at FF (worst `wire3706/A` 748.2 ps); port register skew 129.5 ps at SS (64 of 1,933 port registers), 109.6 ps at TT and 98.7 ps at FF (12), the worst on the link slices of rows 2 and 3, which no clock move could reach; clock slew 63.5 ps at TT on one pin; so the clocks check fails. Before the round (build/signoff/t18_route): 349, 64 and 54 slew pins, port register skew 128.1 ps. On the old RTL after its ECO round (run top-16): 2 slew pins, and the clocks check passed | sign-off, runs top-19, top-18 and top-16 |
-| Top LVS, equivalence, RTL match | clean | run top-19 after its ECO round (round B, build/signoff/t19_whole): 2 LVS shorts, VDD with `net2583` and VSS with `net3792` and two `g_link[1]` data nets, through the main route's V6 vias and M6 wires on the partitions' supply straps at their edges; equivalence and the RTL match pass. Before the round (build/signoff/t19_route): 1 short. Earlier: run top-18 after its first ECO round (whole sign-off, build/signoff/t18_whole): 8 LVS shorts traced in the GDS at the partitions' east and west edges, one joining VSS with two `g_link[1]` data nets through a V6 via inside `u_dec1`'s edge; equivalence and the RTL match pass. On the old RTL: 7 LVS shorts, none between supplies (run top-16, `--only`) | sign-off, runs top-19, top-18 and top-16 |
+| Top detailed route | clean | run top-20 after ECO round C (flow variant round, `eco_route_drc.rpt`): 3 violations, one M6 short with `u_dec2`'s obstruction, one with VSS and one V6 cut spacing, all on a 64 nm jog of `trunk_split_163_net`; sign-off's routing check (build/signoff/t20_roundC) reads the same three; the edge nets `net2583`, `net3792` and `net5952` run up the centre channel on M5; 939,748 um. run top-19 after its ECO round (round B, `7_eco`): the route's 20 violations, which the round's route of the touched nets leaves as they were (round A, with a 3.5 um V6 blockage at the edges, ended with 42: the same three nets back on the straps and four new nets beside them); sign-off's routing check on round B (build/signoff/t19_whole) reads 3 shorts each on M2 to M5 and 10 on M6 with the partitions' obstruction, and 3 V6 vias on the supplies; 935,272 um. Before the round (`6_final`): 20 violations after sixteen rounds, all shorts at three places on the centre channel's edges (`u_dec1`'s east, `u_dec0`'s west), stacks from M2 to M6 inside the partitions' obstruction and M6 over their supply straps, reached through V6 vias 2.1 to 3.0 um inside the edges, beyond the strips (sign-off's routing check, build/signoff/t19_route); 934,068 um (build/flow, `5_route_drc.rpt`). Earlier: run top-18 after its ECO round (`7_eco`): 39 violations after the round's route of the touched nets (26 shorts, 12 V6 cut shorts on the stage's edge blockage and one M6 spacing, all at the partitions' east and west edges), 939,443 um of wire; before the round: 38 after sixteen rounds, 933,383 um; sign-off's routing check has not run on either. On the old RTL, after its ECO round (run top-16): 31 violations, and sign-off's check read 18 markers and 7 traced shorts | sign-off, run top-20 (build/signoff/t20_roundC), sign-off, runs top-19 (build/signoff/t19_whole), top-18 (build/flow, `eco_route_drc.rpt`, `5_route_drc.rpt`) and top-16 |
+| Top routed setup and hold | 0 ps | (estimate) run top-20 after ECO round C (whole sign-off, build/signoff/t20_roundC): setup −61.0 ps at SS (15 endpoints, `u_wb_encoder.run` into the writer's beat slot 1 gate enable); hold −18.5, −25.6 and −39.4 ps at SS, TT and FF (3, 46 and 136 endpoints; `axi_bvalid` into `u_write.b_valid`, and at FF `u_return.beat_last` into `u_write.axi_bready`'s scan input), −42.1 ps in shift at FF; removal met. Earlier: (estimate) run top-19 after its ECO round (round B, `7_eco`, whole sign-off, build/signoff/t19_whole): setup −53.7 ps at SS (6 endpoints, `u_wb_encoder.run` into the writer's beat slot 1 gate enable); hold −42.8, −49.9 and −70.6 ps at SS, TT and FF (294 endpoints at FF, the worst `u_reg_block.command_addr[7]` into `layer_select[7]`), where the round's clock moves, read on placement estimates of the moved clock nets, clock the captures 100 to 160 ps after their launches on the route; round A (commit c0637b9, `--only`, build/signoff/t19_roundA): setup −360.7 ps, where its slew repair's repeaters on two return trunks were routed on low metal. Before the round (`6_final`, sign-off with `--only`, build/signoff/t19_route): setup −36.7 ps at SS (11 endpoints); hold −43.5, −55.6 and −65.4 ps at SS, TT and FF (358 endpoints at FF); removal −8.8 ps at FF and −10.7 ps in shift. Earlier: run top-18 after its ECO round (`7_eco`, sign-off with `--only`, build/signoff/t18_eco): setup −191.0 ps at SS (79 endpoints; the five worst on the return trunks into `u_dec6` and `u_dec4`, where the round's slew repair put a BUFx2 in a trunk's long wire); hold −14.6, −40.2 and −59.3 ps at SS, TT and FF (336 endpoints at FF; the five worst from `u_dec2`'s `cfg_rdata` into its `cfg_` stage), about the same in shift; removal met. Before the round (`6_final`, build/signoff/t18_route): setup −101.4 ps (74 endpoints), hold −63.0 ps at FF (1,046 endpoints), removal −13.8 ps in shift. On the old RTL after its ECO round (run top-16): setup −4.3 ps at SS on one clock gate enable behind `axi_wready`, hold met at every corner | sign-off, run top-20 (build/signoff/t20_roundC), sign-off, runs top-19, top-18 (`--only`) and top-16 (`--only`) |
+| Top slew, clock skew | 320 ps; port registers within 46.9 ps; clock slew 60 ps at TT | (estimate) run top-20 after ECO round C (build/signoff/t20_roundC): slew over on 11 pins at SS and 7 at TT and FF (worst `wire3028/A` 387.0 ps); port register skew 80.1 ps at SS (13 registers), 69.4 ps at TT and 63.6 ps at FF (7), the worst `u_write.axi_bready`, whose clock buffer `port_early_4` hangs at the end of a 40 um branch of `clknet_2_3_1_clk_core_regs`; clock slew passes. Earlier: (estimate) run top-19 after its ECO round (round B, build/signoff/t19_whole): slew over on 288 pins at SS, 58 at TT and 48 at FF (worst `wire2555/A` 574.2 ps, a trunk wire that the round keeps from its slew repair); port register skew 68.0 ps at SS (74 registers, worst `u_write.b_valid` on a leaf that the round moved), 55.6 ps at TT and 60.1 ps at FF (`u_write.axi_bready`); clock slew 257.9 ps at TT on `u_write.axi_bready`'s clock pin, which the round hung straight on a tree net 40 um away. Before the round (build/signoff/t19_route): slew over on 375 pins at SS, 64 at TT and 51 at FF (worst `wire2555/A` 605.4 ps); port register skew 87.2 ps at SS (11 registers), 75.2 ps at TT and 68.7 ps at FF, the worst `u_write.axi_bready`, with the link slices no longer among them; clock slew 74.6 ps at TT on one pin. Earlier: run top-18 after its ECO round (build/signoff/t18_eco): slew over on 140 pins at SS, 82 at TT and 70 at FF (worst `wire3706/A` 748.2 ps); port register skew 129.5 ps at SS (64 of 1,933 port registers), 109.6 ps at TT and 98.7 ps at FF (12), the worst on the link slices of rows 2 and 3, which no clock move could reach; clock slew 63.5 ps at TT on one pin; so the clocks check fails. Before the round (build/signoff/t18_route): 349, 64 and 54 slew pins, port register skew 128.1 ps. On the old RTL after its ECO round (run top-16): 2 slew pins, and the clocks check passed | sign-off, run top-20 (build/signoff/t20_roundC), sign-off, runs top-19, top-18 and top-16 |
+| Top LVS, equivalence, RTL match | clean | run top-20 after ECO round C (build/signoff/t20_roundC): 1 LVS short, VSS with `trunk_split_163_net` through its V6 via over `u_dec2`; equivalence and the RTL match pass. Earlier: run top-19 after its ECO round (round B, build/signoff/t19_whole): 2 LVS shorts, VDD with `net2583` and VSS with `net3792` and two `g_link[1]` data nets, through the main route's V6 vias and M6 wires on the partitions' supply straps at their edges; equivalence and the RTL match pass. Before the round (build/signoff/t19_route): 1 short. Earlier: run top-18 after its first ECO round (whole sign-off, build/signoff/t18_whole): 8 LVS shorts traced in the GDS at the partitions' east and west edges, one joining VSS with two `g_link[1]` data nets through a V6 via inside `u_dec1`'s edge; equivalence and the RTL match pass. On the old RTL: 7 LVS shorts, none between supplies (run top-16, `--only`) | sign-off, run top-20, sign-off, runs top-19, top-18 and top-16 |
 | Top gate-level simulation | the bench passes from random starts and all ones | 20 of 20 on run top-19's synthesised and final netlists after its ECO round (build/signoff/t19_whole); the same on run top-18's (build/signoff/t18_whole) | sign-off, runs top-19 and top-18 |
-| Top power, IR drop, DRC | 2.0%; clean | 242.05 mW at sign-off on run top-19 after its ECO round (build/signoff/t19_whole; 241.85 mW before it, build/signoff/t19_route); sign-off's IR there VDD 3.0687%, VSS 2.7693% (the `tool:` row, tried again); the deck passes on its 368 of 1,836 windows; the IR stand-in `scripts/ir/spread` on its `7_eco` with that sign-off's power: VDD 1.37% (9.62 mV) and VSS 1.87% (13.10 mV), 242.0 mW in all (build/ir_spread/t19_eco). Earlier: 241.7 mW at sign-off after the ECO round (run top-18, build/signoff/t18_eco; 241.5 mW before it, build/signoff/t18_route; 226.5 mW of it the eight partitions); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same on every layout since run top-11); the stand-in `scripts/ir/spread`, with each partition's power drawn through the top's landings as its own sign-off's solution draws it and the top's cells at their sign-off power (242.0 mW in all as it reads the files), on run top-18's `7_eco`: VDD 1.37% (9.61 mV) and VSS 1.87% (13.10 mV, over `u_dec3`'s SRAMs at the west edge), both within the top's 2.0% (build/ir_spread/t18_eco; the same on the route before the round, build/ir_spread/t18_route, where each partition at one landing fails with 10.81% and 9.79%); the deck passes on the 368 of 1,836 windows that it draws after run top-18's first ECO round (build/signoff/t18_whole) | sign-off and `scripts/ir/spread`, runs top-19 and top-18 |
-| Scan shift through every chain | every chain shifts | partition 4 of 4 (routed); top 36 of 36 on run top-19's netlist after its ECO round (round B, `7_eco.v`, `make scan-shift-tapir_fbc SCAN_WORK=build/scan_t19`, 3,326 cycles in Verilator), and on run top-18's netlist after its ECO round (`7_eco.v`, build/scan/t18_eco) and on its clock-tree netlist (build/scan/t18), on the RTL of commit 5da1df6, and on run top-16's netlist after the ECO round, on the old RTL (build/scan/t16) | `make scan-shift-*`, integration notes |
-| Flat timing across the hierarchy | 0 ps | not run on run top-18. On the old RTL after the ECO round, with the port budgets counted from the top's own registers as sign-off's top view counts them (run top-16): func setup −27.4 ps (into `u_dec7`) and hold +18.2 ps at SS, setup +164.0 ps and hold −8.4 ps at FF (out of `u_dec4`, where sign-off through the partition's view reads no miss); shift hold +2.1 ps (SS) and −8.4 ps (FF); the worst hold ending inside a copy +8.9 ps. Run top-15: −25.3, +16.5, +175.0 and −13.5 ps; run top-14: −57.2, −4.7, +135.9 and −37.8 ps (budgets then from every flat register) | `make flat-timing`, runs top-16 (build/flat_t16) and top-15 (build/flat_t15v) with dec-10 |
+| Top power, IR drop, DRC | 2.0%; clean | 242.08 mW at sign-off on run top-20 after ECO round C (build/signoff/t20_roundC), the deck passes; the IR stand-in VDD 1.37%, VSS 1.87% (build/ir_spread/t20_c), sign-off's ir its `tool:` figures, VDD 3.069% and VSS 2.769%. Earlier: 242.05 mW at sign-off on run top-19 after its ECO round (build/signoff/t19_whole; 241.85 mW before it, build/signoff/t19_route); sign-off's IR there VDD 3.0687%, VSS 2.7693% (the `tool:` row, tried again); the deck passes on its 368 of 1,836 windows; the IR stand-in `scripts/ir/spread` on its `7_eco` with that sign-off's power: VDD 1.37% (9.62 mV) and VSS 1.87% (13.10 mV), 242.0 mW in all (build/ir_spread/t19_eco). Earlier: 241.7 mW at sign-off after the ECO round (run top-18, build/signoff/t18_eco; 241.5 mW before it, build/signoff/t18_route; 226.5 mW of it the eight partitions); sign-off's IR: VDD 3.07%, VSS 2.77% at a partition's centre node, where it draws each partition's power (`tool:` row, the same on every layout since run top-11); the stand-in `scripts/ir/spread`, with each partition's power drawn through the top's landings as its own sign-off's solution draws it and the top's cells at their sign-off power (242.0 mW in all as it reads the files), on run top-18's `7_eco`: VDD 1.37% (9.61 mV) and VSS 1.87% (13.10 mV, over `u_dec3`'s SRAMs at the west edge), both within the top's 2.0% (build/ir_spread/t18_eco; the same on the route before the round, build/ir_spread/t18_route, where each partition at one landing fails with 10.81% and 9.79%); the deck passes on the 368 of 1,836 windows that it draws after run top-18's first ECO round (build/signoff/t18_whole) | run top-20, sign-off and `scripts/ir/spread`, runs top-19 and top-18 |
+| Scan shift through every chain | every chain shifts | top 36 of 36 on run top-20's round C netlist (build/scan_t20c); partition 4 of 4 (routed); top 36 of 36 on run top-19's netlist after its ECO round (round B, `7_eco.v`, `make scan-shift-tapir_fbc SCAN_WORK=build/scan_t19`, 3,326 cycles in Verilator), and on run top-18's netlist after its ECO round (`7_eco.v`, build/scan/t18_eco) and on its clock-tree netlist (build/scan/t18), on the RTL of commit 5da1df6, and on run top-16's netlist after the ECO round, on the old RTL (build/scan/t16) | `make scan-shift-*`, integration notes |
+| Flat timing across the hierarchy | 0 ps | run top-20 after ECO round C (`make flat-timing`, build/flat_t20c/summary.txt): func at SS setup −61.0 ps and hold −18.5 ps, at FF setup +98.8 ps and hold −39.4 ps, shift hold −2.5 ps (SS) and −39.4 ps (FF), the worst setup path into a copy −7.2 ps (into `u_dec6`, where sign-off through the partition's view reads no miss). Earlier: not run on run top-18. On the old RTL after the ECO round, with the port budgets counted from the top's own registers as sign-off's top view counts them (run top-16): func setup −27.4 ps (into `u_dec7`) and hold +18.2 ps at SS, setup +164.0 ps and hold −8.4 ps at FF (out of `u_dec4`, where sign-off through the partition's view reads no miss); shift hold +2.1 ps (SS) and −8.4 ps (FF); the worst hold ending inside a copy +8.9 ps. Run top-15: −25.3, +16.5, +175.0 and −13.5 ps; run top-14: −57.2, −4.7, +135.9 and −37.8 ps (budgets then from every flat register) | run top-20 (build/flat_t20c), `make flat-timing`, runs top-16 (build/flat_t16) and top-15 (build/flat_t15v) with dec-10 |
 
 ## Status
 
@@ -70,7 +70,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. Run top-19 after its ECO round (round B, build/signoff/t19_whole) misses: hold at every corner (−70.6 ps at FF on 294 endpoints) and port register skew (68.0 ps at SS on 74 registers), mostly where the round's clock moves put captures and port registers 100 to 160 ps late on the route while its estimate of the moved clock nets read them on target; the clock slew of `u_write.axi_bready`'s pin (257.9 ps), which the late-register move hung straight on a tree net 40 um away, where a buffer of its own beside the register would keep the long wire off the pin; setup −53.7 ps on the writer's beat slot gate enable; slew on 288 pins, the worst on trunk wires over the partitions that the round keeps from its slew repair, since repeaters put there in round A were routed on low metal down the centre channel (setup −360.7 ps); and the router's 20 shorts at the centre channel's edges, which sign-off's LVS traces as two shorts to VDD and VSS. There the channel's M7 tracks are full of vertical wires, and the router jogs three north-south nets (`net2583`, `net3792`, `net5952`) on M6 over the partitions' supply straps; neither the 2.0 um edge strips nor a 3.5 um V6 blockage in the round's route kept them off. A trial of the same round without the gate and leaf moves (`make tapir_fbc-eco-trial-nomoves`, flow variant nomoves, `--only`, build/signoff/t19_nomoves) reads hold −60.0 ps at FF on 60 endpoints and port register skew 53.0 ps on one register, `axi_bready`, whose pin also carries 219.5 ps of clock slew, against setup −91.6 ps on the W slice's skid gate enable; the round's next step, not run, is that trial's settings with the late move through a buffer of its own beside each register. `est::estimate_parasitic_net` crashes (SIGSEGV in `computeAverageCutResistance`) on every net tried that carries a register clock pin, and on none without one; the round leaves such nets, and nets with an inverter load, unestimated and names them (`FLW-0959`), so the timer sees them without their wire: a listed weakness, cause not known. On run top-19 after round B, the IR stand-in passes (VDD 1.37%, VSS 1.87%, build/ir_spread/t19_eco) and every scan chain shifts (36 of 36, build/scan_t19). Not run on it: flat timing, and `make signoff` end to end (the builds to the route and the whole sign-off ran apart). The leaf chains' code repeats 17 lines of `port_clock_balance` (`duplicates`), left so that the tree stage's inputs, and the route built on them, stay as they ran. From the old RTL's layout, still to judge on the new one: the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, read no miss into the copies and flat timing read −27.4 ps into `u_dec7` (run top-16), and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view. `make signoff` end to end from a clean checkout: run top-19 rebuilt the partition to its sign-off and the top to its route from an empty build folder, and the ECO round and the top's whole sign-off ran after it as their own commands, not through `make signoff`. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
+Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. Run top-20 after ECO round C (build/signoff/t20_roundC) misses: setup −61.0 ps on the writer's beat slot 1 gate enable behind `u_wb_encoder.run`; hold at every corner (−39.4 ps at FF on 136 endpoints, the worst around `u_write.axi_bready` and `u_write.b_valid`); port register skew 80.1 ps at SS on `u_write.axi_bready`, whose own clock buffer takes its clock at the end of a 40 um branch of `clknet_2_3_1_clk_core_regs` (91.8 ps after the net's driver at FF, where the round's estimate read the register 32.2 ps late); slew on 11 pins; and one jog of `trunk_split_163_net` over `u_dec2`, which sign-off reads as an M6 short, a V6 spacing miss and an LVS short to VSS. Round D, which routes that net again on its own guides and pulls the beat slot gates to their endpoints, read setup −16.92 ps and hold +10.03 ps on its repair's estimate in run top-19 and routed to 3 violations, but no build has finished it or signed it off; `make tapir_fbc-eco` runs both rounds. A third round that places each late register's clock buffer beside the feeding net's nearest load (`make tapir_fbc-eco-round3-trial`) has not run. Flat timing on round C also reads −7.2 ps of setup into `u_dec6`, which sign-off through the partition's view does not see. `est::estimate_parasitic_net` crashes (SIGSEGV in `computeAverageCutResistance`) on every net tried that carries a register clock pin, and on none without one; the round leaves such nets, and nets with an inverter load, unestimated and names them (`FLW-0959`), so the timer sees them without their wire: a listed weakness, cause not known. On run top-19 after round B, the IR stand-in passes (VDD 1.37%, VSS 1.87%, build/ir_spread/t19_eco) and every scan chain shifts (36 of 36, build/scan_t19). Not run on it: flat timing, and `make signoff` end to end (the builds to the route and the whole sign-off ran apart). The trunk split's buffer placement (`trunk_split.tcl`, lines 143 to 149) has the shape of seven lines of `clock.tcl` (`duplicates`), left apart since `clock.tcl` is an input of the tree stage. The leaf chains' code repeats 17 lines of `port_clock_balance` (`duplicates`), left so that the tree stage's inputs, and the route built on them, stay as they ran. From the old RTL's layout, still to judge on the new one: the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, read no miss into the copies and flat timing read −27.4 ps into `u_dec7` (run top-16), and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view. `make signoff` end to end from a clean checkout: run top-19 rebuilt the partition to its sign-off and the top to its route from an empty build folder, and the ECO round and the top's whole sign-off ran after it as their own commands, not through `make signoff`. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
 
 ## Layout of the repository
 
@@ -101,7 +101,7 @@ Only `SIGNOFF PASS` from the `signoff` command signs a level off. One of its che
 | `make fbc_dec-place` | The partition through placement; later stages are `fbc_dec-cts`, `fbc_dec-route`, `fbc_dec-final` |
 | `make fbc_dec-eco fbc_dec-views` | The two ECO rounds on the routed partition, then its views (one corner a session) and GDS for the top |
 | `make tapir_fbc-place` | The top level through placement, with the partition's views; later stages are `tapir_fbc-cts`, `tapir_fbc-grt`, `tapir_fbc-route`, `tapir_fbc-final` |
-| `make tapir_fbc-eco` | The ECO round on the routed top (`tapir_fbc-eco-first`, flow variant round): it moves clock gates and leaves, adds clock and delay buffers (`flow/tapir_fbc/clock_fix.tcl`), moves input buffers to their ports, repairs slew and hold with the nets that it changes estimated from their placement and no setup repair, swaps thresholds, then routes only the touched nets, the scan pins' nets near them and the nets with a V6 via within 2.0 um of a partition's east or west edge, under a V6 blockage there; its result is published as 7_eco.*, which sign-off reads. Its parts (`tapir_fbc-eco-round-repair`, `-route`) can be run alone. A second round on the first one's route (`tapir_fbc-eco-round2`) ran on run top-18 at commit f36adae; the longer round of runs top-14 to top-16 (`tapir_fbc-eco-stage`) ran at commit 8942b51; both stay in rules.mk outside the flow. The edge trial (`tapir_fbc-edge-trial`, M7 and V6 closed 1 um inside the partitions' east and west edges) ran at commit f480a68; the main route now closes them 2.0 um inside (`flow/tapir_fbc/config_route.mk`) |
+| `make tapir_fbc-eco` | The two ECO rounds on the routed top (`tapir_fbc-eco-first`, flow variants round and round2, the second on the first one's route and extraction), each with the same settings: clock buffers for slow clock edges, delay buffers for early port registers and a clock buffer of their own for late ones (`flow/tapir_fbc/clock_fix.tcl`), input buffers moved to their ports, logic cells of failing setup paths pulled to their endpoints (`path_pull.tcl`), long wires over the partitions split by a buffer on their own M7 track (`trunk_split.tcl`), the repair of slew and hold with the nets that it changes estimated from their placement and no setup repair, threshold swaps ahead of the hold repair; then a route of only the touched nets, the scan pins' nets near them, the nets with a V6 via within 2.0 um of a partition's east or west edge under a V6 blockage there, and the nets with a V6 via inside a partition on guides moved into the centre channel (`edge_guides.tcl`). The second round's result is published as 7_eco.*, which sign-off reads. Each part (`tapir_fbc-eco-round-repair`, `-round-route`, `-round2-repair`, `-round2-route`) can be run alone. A third round with the late registers' clock buffers beside the feeding net's nearest load (`tapir_fbc-eco-round3-trial`) is a trial in its own folder; the trial without clock moves (`tapir_fbc-eco-trial-nomoves`) ran at commit 5547bbe; the longer round of runs top-14 to top-16 (`tapir_fbc-eco-stage`) ran at commit 8942b51; both stay in rules.mk outside the flow. The edge trial (`tapir_fbc-edge-trial`, M7 and V6 closed 1 um inside the partitions' east and west edges) ran at commit f480a68; the main route now closes them 2.0 um inside (`flow/tapir_fbc/config_route.mk`) |
 | `make tapir_fbc-clock-loops` | Fails on a loop in the clock tree of `CLOCK_LOOPS_ODB` (the top's 7_eco.odb by default) |
 | `make handoff` | Revision A's hand-off in build/handoff/A: the top's GDS, netlist, DEF and extraction from 7_eco, its timing views at three corners and LEF abstract (`tapir_fbc-views`, one corner a session), the constraints by mode, the partition's GDS, abstract, views, netlist and extraction, the top's pin list (`scripts/flow/pin_list.py`), `make signoff`'s timing and IR reports, and a SHA-256 manifest; `make handoff-files` gathers from what is built |
 | `make check-pin-list-bad` | The pin list on a DEF with a pin off every edge, which must fail |
