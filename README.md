@@ -10,7 +10,7 @@ The design is **not signed off**. RTL freeze is declared at the RTL of commit 5d
 
 ## Targets and results
 
-The figures come from the runs named in the last column (records in runs/). Runs top-17 to top-19 are built on the RTL of commit 5da1df6, runs top-9 to top-16 on the RTL of commit ac8d381, before the register reset mend (the old RTL below), earlier top runs on older RTL, and the partition's RTL has not changed since a3c4ea3. Routed figures are extracted, at the slow corner for setup and the fast corner for hold, with 5% derates and the specification's uncertainty. Figures marked (estimate) rest on the typical-only view of the SRAM model `fakeram7_64x256` or, at the top, on the partition's Liberty abstract.
+The figures come from the runs named in the last column (records in runs/). Runs top-17 to top-20 are built on the RTL of commit 5da1df6, runs top-9 to top-16 on the RTL of commit ac8d381, before the register reset mend (the old RTL below), earlier top runs on older RTL, and the partition's RTL has not changed since a3c4ea3. Routed figures are extracted, at the slow corner for setup and the fast corner for hold, with 5% derates and the specification's uncertainty. Figures marked (estimate) rest on the typical-only view of the SRAM model `fakeram7_64x256` or, at the top, on the partition's Liberty abstract.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,7 +70,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. Run top-20 after ECO round C (build/signoff/t20_roundC) misses: setup −61.0 ps on the writer's beat slot 1 gate enable behind `u_wb_encoder.run`; hold at every corner (−39.4 ps at FF on 136 endpoints, the worst around `u_write.axi_bready` and `u_write.b_valid`); port register skew 80.1 ps at SS on `u_write.axi_bready`, whose own clock buffer takes its clock at the end of a 40 um branch of `clknet_2_3_1_clk_core_regs` (91.8 ps after the net's driver at FF, where the round's estimate read the register 32.2 ps late); slew on 11 pins; and one jog of `trunk_split_163_net` over `u_dec2`, which sign-off reads as an M6 short, a V6 spacing miss and an LVS short to VSS. Round D, which routes that net again on its own guides and pulls the beat slot gates to their endpoints, read setup −16.92 ps and hold +10.03 ps on its repair's estimate in run top-19 and routed to 3 violations, but no build has finished it or signed it off; `make tapir_fbc-eco` runs both rounds. A third round that places each late register's clock buffer beside the feeding net's nearest load (`make tapir_fbc-eco-round3-trial`) has not run. Flat timing on round C also reads −7.2 ps of setup into `u_dec6`, which sign-off through the partition's view does not see. `est::estimate_parasitic_net` crashes (SIGSEGV in `computeAverageCutResistance`) on every net tried that carries a register clock pin, and on none without one; the round leaves such nets, and nets with an inverter load, unestimated and names them (`FLW-0959`), so the timer sees them without their wire: a listed weakness, cause not known. On run top-19 after round B, the IR stand-in passes (VDD 1.37%, VSS 1.87%, build/ir_spread/t19_eco) and every scan chain shifts (36 of 36, build/scan_t19). Not run on it: flat timing, and `make signoff` end to end (the builds to the route and the whole sign-off ran apart). The trunk split's buffer placement (`trunk_split.tcl`, lines 143 to 149) has the shape of seven lines of `clock.tcl` (`duplicates`), left apart since `clock.tcl` is an input of the tree stage. The leaf chains' code repeats 17 lines of `port_clock_balance` (`duplicates`), left so that the tree stage's inputs, and the route built on them, stay as they ran. From the old RTL's layout, still to judge on the new one: the partitions' inputs driven slowly, where sign-off, through the views' scalar setup constraints, read no miss into the copies and flat timing read −27.4 ps into `u_dec7` (run top-16), and hold at FF on paths out of a copy, −8.4 ps in flat timing and met through the view. `make signoff` end to end from a clean checkout: run top-19 rebuilt the partition to its sign-off and the top to its route from an empty build folder, and the ECO round and the top's whole sign-off ran after it as their own commands, not through `make signoff`. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
+Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. Run top-20 after ECO round C (build/signoff/t20_roundC) misses: setup −61.0 ps on the writer's beat slot 1 gate enable behind `u_wb_encoder.run`; hold at every corner (−39.4 ps at FF on 136 endpoints, the worst around `u_write.axi_bready` and `u_write.b_valid`); port register skew 80.1 ps at SS on `u_write.axi_bready`, whose own clock buffer takes its clock at the end of a 40 um branch of `clknet_2_3_1_clk_core_regs` (91.8 ps after the net's driver at FF, where the round's estimate read the register 32.2 ps late); slew on 11 pins; and one jog of `trunk_split_163_net` over `u_dec2`, which sign-off reads as an M6 short, a V6 spacing miss and an LVS short to VSS. Round D, which routes that net again on its own guides and pulls the beat slot gates to their endpoints, read setup −16.92 ps and hold +10.03 ps on its repair's estimate in run top-19 and routed to 3 violations, but no build has finished it or signed it off; `make tapir_fbc-eco` runs both rounds. A third round that places each late register's clock buffer beside the feeding net's nearest load (`make tapir_fbc-eco-round3-trial`) has not run. Flat timing on round C also reads −7.2 ps of setup into `u_dec6`, which sign-off through the partition's view does not see. `est::estimate_parasitic_net` crashes (SIGSEGV in `computeAverageCutResistance`) on every net tried that carries a register clock pin, and on none without one; the round leaves such nets, and nets with an inverter load, unestimated and names them (`FLW-0959`), so the timer sees them without their wire: a listed weakness, cause not known. On round C the IR stand-in passes (VDD 1.37%, VSS 1.87%, build/ir_spread/t20_c), every scan chain shifts (36 of 36, build/scan_t20c) and the reset path check passes. The trunk split's buffer placement (`trunk_split.tcl`, lines 143 to 149) has the shape of seven lines of `clock.tcl` (`duplicates`), left apart since `clock.tcl` is an input of the tree stage. The leaf chains' code repeats 17 lines of `port_clock_balance` (`duplicates`), left so that the tree stage's inputs, and the route built on them, stay as they ran. Flat timing's hold at FF on paths out of a copy, −8.4 ps on the old RTL's layout (run top-16) where the view reads no miss, has not been read out path by path on the new RTL's layouts. `make signoff` has not run end to end on the new RTL: the builds, the whole sign-off and the own checks ran as their own commands. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
 
 ## Layout of the repository
 
