@@ -145,15 +145,17 @@ tapir_fbc-final: tapir_fbc-route
 # The ECO rounds on the routed top: two rounds, each one stage of eco.tcl
 # on the last route's extraction and a route of what it touched (flow
 # variants round, on the main route, and round2, on the first round's
-# route), with the same settings (ECO_ROUND_SETTINGS):
+# route), with the same settings (ECO_ROUND_SETTINGS) but for the place of
+# the late port registers' clock buffers:
 # - no gate or leaf moves of port_clock.tcl (ECO_CLOCK_MOVES=0): on run
 #   top-19 at commit 5547bbe they read well on placement estimates of the
 #   moved clock nets and clocked captures 100 to 160 ps late on the route;
 # - a clock buffer of its own for each register whose clock edge is slow,
 #   delay buffers on the clock pins of the port registers that are more
 #   than 38.9 ps early, and a clock buffer beside the port registers that
-#   are as late, fed from their leaf buffer's input net (clock_fix.tcl;
-#   the limit is 46.9 ps);
+#   are as late, fed from their leaf buffer's input net, at their
+#   centroid in the first round and beside that net's load nearest them
+#   in the second (clock_fix.tcl; the limit is 46.9 ps);
 # - input buffers more than 20 um from their ports moved to them where a
 #   setup path from the port has less than 10 ps (port_buffers.tcl);
 # - logic cells of failing setup paths pulled to their endpoints
@@ -180,28 +182,33 @@ tapir_fbc-eco: tapir_fbc-eco-first
 	@$(MAKE) --no-print-directory tapir_fbc-reports STAGE=6_final VARIANT=round2 REPORT_STEM=7_eco
 
 # The second round, on the first one's route and extraction (flow variant
-# round2), with the same settings: the first round's repair reads the nets
-# that it changes from placement estimates, and on run top-19 its hold
-# repair reached +10.0 ps on them where the route then read -25.5 ps
-# (build/signoff/t19_nomoves). The second round reads them extracted.
+# round2), with the same settings but for the late port registers' clock
+# buffers: the first round's repair reads the nets that it changes from
+# placement estimates, and on run top-19 its hold repair reached +10.0 ps
+# on them where the route then read -25.5 ps (build/signoff/t19_nomoves).
+# The second round reads them extracted. Its clock buffers for late port
+# registers go beside the feeding net's nearest load (ECO_PORT_EARLY_AT=tap,
+# clock_fix.tcl) in place of the registers' centroid: after the first
+# round, on runs top-19 and top-20, u_write.axi_bready's buffer at its
+# centroid took its clock at the end of a 40 um branch of
+# clknet_2_3_1_clk_core_regs and sign-off read the register 80.1 ps late
+# at SS (build/signoff/t20_roundC), where the round's estimate had read
+# 32.2 ps; at the centroid the second round would hang its buffer on the
+# same branch.
 tapir_fbc-eco-round2:
 	@$(MAKE) --no-print-directory tapir_fbc-eco-round2-repair
 	@$(MAKE) --no-print-directory tapir_fbc-eco-round2-route
 
 tapir_fbc-eco-round2-repair:
-	$(call eco_repair_stage,round2,$(TOP_ROUND_RESULTS),7_round2,$(ECO_ROUND_SETTINGS))
+	$(call eco_repair_stage,round2,$(TOP_ROUND_RESULTS),7_round2,$(ECO_ROUND_SETTINGS) ECO_PORT_EARLY_AT=tap)
 
 tapir_fbc-eco-round2-route: ECO_ROUTE_END_ITERATION = 7
 tapir_fbc-eco-round2-route:
 	$(call eco_route_and_finish,round2,7_round2_route,7_round2_final,$(TOP_ROUND2_RESULTS),$(TOP_FIX_ROUTE_THREADS),$(ECO_ROUTE_SETTINGS))
 
 # A third round on the second one's route (flow variant round3), with the
-# late port registers' clock buffers beside the feeding net's nearest load
-# (ECO_PORT_EARLY_AT=tap, clock_fix.tcl) in place of the registers'
-# centroid: in round C on run top-19, u_write.axi_bready's buffer at the
-# end of a 40 um branch of clknet_2_3_1_clk_core_regs left it 80.1 ps late
-# at SS (build/signoff/t19_roundC). A trial: its result stays in its own
-# folder, for sign-off with -D results=build/flow/results/asap7/tapir_fbc/round3
+# second round's settings. A trial: its result stays in its own folder, for
+# sign-off with -D results=build/flow/results/asap7/tapir_fbc/round3
 # -D stage=6_final.
 TOP_ROUND3_RESULTS = $(BUILD)/results/asap7/tapir_fbc/round3
 .PHONY: tapir_fbc-eco-round3-trial
