@@ -336,3 +336,13 @@ One row a run that decided something. Slack is at the slow corner (SS, 0.63 V, 1
      - 3 router violations
      - 939,748 um of wire
      - tapir_fbc_20_rebuild.rst
+   * - top-21
+     - both
+     - every level again from an empty folder on a slower machine (partition: ``SIGNOFF PASS fbc_dec``, run dec-10's figures, build/signoff/fbc_dec); round D set to place late port registers' clock buffers beside the feeding net's nearest load (commit d294635); the top repeats run top-20's tree (692.2 ps, 3,696 hold buffers) and global route; its detailed route was running when the session landed, and no ECO round or top sign-off ran
+     - —
+     - —
+     - —
+     - 302
+     - detailed route not finished
+     - 1,026,676 um of global route
+     - tapir_fbc_21_rebuild.rst

@@ -6,7 +6,7 @@ Tapir-FBC is the lossless framebuffer compression codec of a mobile application 
 
 The routed top level on the RTL of commit 5da1df6, after ECO round C (run top-20, build/flow, flow variant round, `6_final.odb`): the eight `fbc_dec` partitions in two columns of four (even layers in the east column), the north strip with the AXI read side, the arbiter and the return head in its west part and the writeback encoder, the AXI write slices and the register block east of x = 260 um, the east strip with the link slices alone, and the south strip with the register port and the keep-out at the southwest corner. The white marks are the gcells that the global route left over capacity, most of them on the north edges of rows 0 to 2 where the return trunks drop to the `rt_` pins. The detailed router's 3 violations after round C are too small to show; they are one 64 nm M6 jog of `trunk_split_163_net`, with its V6 via, over `u_dec2` at (254.1, 191.5) um. The top's clock nets are routed at the default width and spacing, without the clock tree's double-spacing rule, in the main route and in every ECO route (`grt_layers.tcl`). With overflow left, the global router drops the rule from one congested clock net at a time and starts its rounds again, and with 191 nets carrying it, build/t6 had run four sets of ten rounds after an hour. No check computes crosstalk on these nets.
 
-The design is **not signed off**. RTL freeze is declared at the RTL of commit 5da1df6, where the register port, the register block and the `cfg_` chain's stages take their resets through a flop of their own clock, so that an asynchronously asserted reset never reaches a crossing between edges (Tapir-FBC specification, Resets; `scripts/resets/run`). The partition's RTL is unchanged by it. Run top-18's layouts, and later run top-19's with its ECO rounds, were lost with their build folders, and every level was built again from an empty one as run top-19 (runs/tapir_fbc_19_leaf_chains.rst) and run top-20 (runs/tapir_fbc_20_rebuild.rst), which repeats run top-19's figures through ECO round C. The partition, routed to GDS and through two ECO rounds, passes its whole sign-off again: `SIGNOFF PASS fbc_dec`, with run dec-10's figures in runs/signoff.csv (build/signoff/fbc_dec), an estimate, since the SRAMs in it have a typical-only view. The top is routed to GDS with three changes to its flow: the tree stage feeds each late register leaf through a repeater chain of its own (`leaf_chain.tcl`), the route closes M7 and V6 2.0 um inside the partitions' east and west edges, and the ECO is two rounds (C and D) without clock gate or leaf moves, with late port registers on clock buffers of their own, path pulls, trunk splits on the wires over the partitions and the centre-channel guides for the nets that the main route took through V6 into a partition (runs/tapir_fbc_19_rounds_cd.rst). The last finished layout is round C's (run top-20, flow variant round, at commit 2095b3a); round D, whose result the flow publishes as `7_eco`, has not run to its end on any build. The whole sign-off on round C (build/signoff/t20_roundC) gives `SIGNOFF OPEN tapir_fbc`: 23 checks pass, the deck, the RTL match, equivalence, crossings and the gate simulation among them, and six are open on the pending list: setup misses by 61.0 ps at SS on 15 endpoints, hold by 39.4 ps at FF on 136 (42.1 ps in shift), slew on 11 pins, port register skew reads 80.1 ps on `u_write.axi_bready`, LVS traces one short and the routing check three violations, all on the jog of `trunk_split_163_net`, and sign-off's IR reads its `tool:` figures. Its figures are recorded in runs/signoff.csv, in place of round B's. On the old RTL (commit ac8d381) the top was routed to GDS and through a longer ECO round (runs top-14 to top-16), and its last whole sign-off with the deck gave `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v); run top-18's whole sign-off on the new RTL gave `SIGNOFF FAIL tapir_fbc` with 23 checks passing, the deck among them, and `record` failing (build/signoff/t18_whole).
+The design is **not signed off**. RTL freeze is declared at the RTL of commit 5da1df6, where the register port, the register block and the `cfg_` chain's stages take their resets through a flop of their own clock, so that an asynchronously asserted reset never reaches a crossing between edges (Tapir-FBC specification, Resets; `scripts/resets/run`). The partition's RTL is unchanged by it. Run top-18's layouts, and later run top-19's with its ECO rounds, were lost with their build folders, and every level was built again from an empty one as run top-19 (runs/tapir_fbc_19_leaf_chains.rst) and run top-20 (runs/tapir_fbc_20_rebuild.rst), which repeats run top-19's figures through ECO round C. The partition, routed to GDS and through two ECO rounds, passes its whole sign-off again: `SIGNOFF PASS fbc_dec`, with run dec-10's figures in runs/signoff.csv (build/signoff/fbc_dec), an estimate, since the SRAMs in it have a typical-only view. The top is routed to GDS with three changes to its flow: the tree stage feeds each late register leaf through a repeater chain of its own (`leaf_chain.tcl`), the route closes M7 and V6 2.0 um inside the partitions' east and west edges, and the ECO is two rounds (C and D) without clock gate or leaf moves, with late port registers on clock buffers of their own, path pulls, trunk splits on the wires over the partitions and the centre-channel guides for the nets that the main route took through V6 into a partition (runs/tapir_fbc_19_rounds_cd.rst). The last finished layout is round C's (run top-20, flow variant round, at commit 2095b3a); round D, whose result the flow publishes as `7_eco`, has not run to its end on any build, and since commit d294635 it places the late port registers' clock buffers beside the feeding net's nearest load, not at the registers' centroid. Run top-21 (runs/tapir_fbc_21_rebuild.rst) built the partition again to `SIGNOFF PASS fbc_dec` with run dec-10's figures and the top to its global route with run top-20's figures (302 overflows, 1,026,676 um), and did not reach the ECO rounds. The whole sign-off on round C (build/signoff/t20_roundC) gives `SIGNOFF OPEN tapir_fbc`: 23 checks pass, the deck, the RTL match, equivalence, crossings and the gate simulation among them, and six are open on the pending list: setup misses by 61.0 ps at SS on 15 endpoints, hold by 39.4 ps at FF on 136 (42.1 ps in shift), slew on 11 pins, port register skew reads 80.1 ps on `u_write.axi_bready`, LVS traces one short and the routing check three violations, all on the jog of `trunk_split_163_net`, and sign-off's IR reads its `tool:` figures. Its figures are recorded in runs/signoff.csv, in place of round B's. On the old RTL (commit ac8d381) the top was routed to GDS and through a longer ECO round (runs top-14 to top-16), and its last whole sign-off with the deck gave `SIGNOFF OPEN tapir_fbc` (run top-15, build/signoff/tapir_fbc_t15v); run top-18's whole sign-off on the new RTL gave `SIGNOFF FAIL tapir_fbc` with 23 checks passing, the deck among them, and `record` failing (build/signoff/t18_whole).
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ Closed in run top-7: the channels below `u_dec1` and `u_dec3` no longer overflow
 
 Closed in runs dec-10 and top-6: the partition's data slew (a second ECO round buffers the nets that were routed round an SRAM, and the partition's whole sign-off passes), and the register block's buses to the partitions, which now run as a chain of register stages up each column (RTL; the top's setup after the clock tree went from −202.7 to −31.0 ps).
 
-Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. Run top-20 after ECO round C (build/signoff/t20_roundC) misses: setup −61.0 ps on the writer's beat slot 1 gate enable behind `u_wb_encoder.run`; hold at every corner (−39.4 ps at FF on 136 endpoints, the worst around `u_write.axi_bready` and `u_write.b_valid`); port register skew 80.1 ps at SS on `u_write.axi_bready`, whose own clock buffer takes its clock at the end of a 40 um branch of `clknet_2_3_1_clk_core_regs` (91.8 ps after the net's driver at FF, where the round's estimate read the register 32.2 ps late); slew on 11 pins; and one jog of `trunk_split_163_net` over `u_dec2`, which sign-off reads as an M6 short, a V6 spacing miss and an LVS short to VSS. Round D, which routes that net again on its own guides and pulls the beat slot gates to their endpoints, read setup −16.92 ps and hold +10.03 ps on its repair's estimate in run top-19 and routed to 3 violations, but no build has finished it or signed it off; `make tapir_fbc-eco` runs both rounds. A third round that places each late register's clock buffer beside the feeding net's nearest load (`make tapir_fbc-eco-round3-trial`) has not run. Flat timing on round C also reads −7.2 ps of setup into `u_dec6`, which sign-off through the partition's view does not see. `est::estimate_parasitic_net` crashes (SIGSEGV in `computeAverageCutResistance`) on every net tried that carries a register clock pin, and on none without one; the round leaves such nets, and nets with an inverter load, unestimated and names them (`FLW-0959`), so the timer sees them without their wire: a listed weakness, cause not known. On round C the IR stand-in passes (VDD 1.37%, VSS 1.87%, build/ir_spread/t20_c), every scan chain shifts (36 of 36, build/scan_t20c) and the reset path check passes. The trunk split's buffer placement (`trunk_split.tcl`, lines 143 to 149) has the shape of seven lines of `clock.tcl` (`duplicates`), left apart since `clock.tcl` is an input of the tree stage. The leaf chains' code repeats 17 lines of `port_clock_balance` (`duplicates`), left so that the tree stage's inputs, and the route built on them, stay as they ran. Flat timing's hold at FF on paths out of a copy, −8.4 ps on the old RTL's layout (run top-16) where the view reads no miss, has not been read out path by path on the new RTL's layouts. `make signoff` has not run end to end on the new RTL: the builds, the whole sign-off and the own checks ran as their own commands. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
+Open: closure of the top on the RTL of commit 5da1df6, and its sign-off. Run top-20 after ECO round C (build/signoff/t20_roundC) misses: setup −61.0 ps on the writer's beat slot 1 gate enable behind `u_wb_encoder.run`; hold at every corner (−39.4 ps at FF on 136 endpoints, the worst around `u_write.axi_bready` and `u_write.b_valid`); port register skew 80.1 ps at SS on `u_write.axi_bready`, whose own clock buffer takes its clock at the end of a 40 um branch of `clknet_2_3_1_clk_core_regs` (91.8 ps after the net's driver at FF, where the round's estimate read the register 32.2 ps late); slew on 11 pins; and one jog of `trunk_split_163_net` over `u_dec2`, which sign-off reads as an M6 short, a V6 spacing miss and an LVS short to VSS. Round D, which routes that net again on its own guides and pulls the beat slot gates to their endpoints, read setup −16.92 ps and hold +10.03 ps on its repair's estimate in run top-19 and routed to 3 violations, but no build has finished it or signed it off; `make tapir_fbc-eco` runs both rounds. Round D's clock buffers beside the feeding net's nearest load (`ECO_PORT_EARLY_AT=tap`) have not run; the third-round trial (`make tapir_fbc-eco-round3-trial`) has round D's settings and has not run either. Flat timing on round C also reads −7.2 ps of setup into `u_dec6`, which sign-off through the partition's view does not see. `est::estimate_parasitic_net` crashes (SIGSEGV in `computeAverageCutResistance`) on every net tried that carries a register clock pin, and on none without one; the round leaves such nets, and nets with an inverter load, unestimated and names them (`FLW-0959`), so the timer sees them without their wire: a listed weakness, cause not known. On round C the IR stand-in passes (VDD 1.37%, VSS 1.87%, build/ir_spread/t20_c), every scan chain shifts (36 of 36, build/scan_t20c) and the reset path check passes. The trunk split's buffer placement (`trunk_split.tcl`, lines 143 to 149) has the shape of seven lines of `clock.tcl` (`duplicates`), left apart since `clock.tcl` is an input of the tree stage. The leaf chains' code repeats 17 lines of `port_clock_balance` (`duplicates`), left so that the tree stage's inputs, and the route built on them, stay as they ran. Flat timing's hold at FF on paths out of a copy, −8.4 ps on the old RTL's layout (run top-16) where the view reads no miss, has not been read out path by path on the new RTL's layouts. `make signoff` has not run end to end on the new RTL: the builds, the whole sign-off and the own checks ran as their own commands. Revision B, and the hand-off of a signed-off layout (`make handoff` gathers revision A's views from the best routed database).
 
 ## Layout of the repository
 
